@@ -1,0 +1,296 @@
+Jewelry-CFM specification
+=========================
+
+Jewelry-CFM is the color flow engine that sits between one beamformer cluster and its Doppler estimator in an ultrafast ultrasound scanner. It compounds the tilted plane-wave angles of each frame into one image per frame, removes stationary clutter with a first-difference filter along the ensemble, and accumulates the lag-one autocorrelation R1 and the power R0 of every pixel. The estimator turns R1 and R0 into velocity and power. The engine takes one pixel pair per cycle at 1.0625 GHz (941 ps), which gives about 500 color frames per second on a 32,768-pixel box at 8 angles and 16 frames. It is hardened as one flat ASAP7 macro with six SRAMs. The ports, beat formats and registers are defined in the Jewelry-CFM interface document, the floorplan, power grid and constraints in the Jewelry-CFM physical design document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Content
+   * - input port and configuration decoder
+     - ``cfm_input``
+     - ``u_input``
+     - two-entry input buffer, configuration registers, pair, angle and frame counters, issue control, bank scheduling and status words
+   * - compound lanes
+     - ``cfm_compound_lane``
+     - ``u_compound_lane0``, ``u_compound_lane1``
+     - weight product in carry-save form, rounding folded into the partial-sum add
+   * - compound banks
+     - ``cfm_compound_bank``
+     - ``u_compound_bank0``, ``u_compound_bank1``
+     - one fakeram_256x64 each, with its write register
+   * - correlator lanes
+     - ``cfm_correlator_lane``
+     - ``u_correlator_lane0``, ``u_correlator_lane1``
+     - operand register and four stages to the saturating accumulate
+   * - lag-state register file
+     - ``cfm_lag_file``
+     - ``u_lag_file``
+     - LAG_ENTRIES entries in pair slots, tags and hit logic, four write and four read ports, write-back registers
+   * - lag banks
+     - ``cfm_lag_bank``
+     - ``u_lag_bank0_pixel0``, ``u_lag_bank0_pixel1``, ``u_lag_bank1_pixel0``, ``u_lag_bank1_pixel1``
+     - one fakeram_256x128 each
+   * - output packer
+     - ``cfm_output_packer``
+     - ``u_output_packer``
+     - order queue of output slots, two-entry output stage
+   * - wrappers
+     - ``cfm_sram_256x64``, ``cfm_sram_256x128``, ``cfm_clock_gate``
+     -
+     - kit SRAM and clock-gate cells, with the SRAM chip enable forced off while ``scan_en`` is high
+
+Lane 0 and every port named pixel 0 serve the even pixel of a pair, and lane 1 the odd pixel.
+
+Arithmetic
+----------
+
+The definitions are given in the Jewelry-CFM interface document (Arithmetic). This section fixes the widths and shows that no intermediate value can overflow.
+
+Weighting
+~~~~~~~~~
+
+A sample component s lies in -2,048 to 2,047 and a weight w in 0 to 255. The product s x w is exact in 20 signed bits. The weighted sample ws = floor((s x w + 128) / 256) lies in -2,040 to 2,039, because |s x w| is at most 2,048 x 255 = 522,240. The product is registered as two carry-save rows at the issue edge, and the next stage forms partial x 256 + row_a + row_b + 128 in one carry-propagate add and keeps the bits above bit 7. That equals partial + ws exactly, because partial x 256 is a multiple of 256.
+
+Compounding
+~~~~~~~~~~~
+
+The partial image holds 15-bit signed I and Q for every pixel of the tile. Angle 0 starts from zero, and each later angle adds its weighted sample. After 8 angles a sum lies in -16,320 to 16,312, inside the 15-bit range of -16,384 to 16,383, so the sum needs no clamp. The sum after the final angle is the compound sample x[n] of frame n. It is passed to the correlator lane and is not written back.
+
+Clutter filter and products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The filter y[n] = x[n] - x[n-1] lies in -32,632 to 32,632 and is held in 16 signed bits. Frame 0 loads the initial state x[-1] = x[0] and y[-1] = 0, so y[0] = 0 and frame 0 adds nothing to R1 or R0. Each of the real part, the imaginary part and the power is a sum of two 16 x 16 products and is exact in 33 signed bits. It is rounded half up to 18 bits by adding 2^14 and shifting right arithmetically by 15.
+
+Accumulator bound
+~~~~~~~~~~~~~~~~~
+
+The largest magnitude of a term before rounding is 2 x 32,632^2 = 2,129,694,848, so a rounded term lies in -64,994 to 64,993. An ensemble of at most 16 frames adds at most 15 nonzero terms to R0 and 14 to R1, so |R1| is at most 909,916 and R0 at most 974,895. Both lie well inside the 22-bit limits of 2,097,151 (signed) and 4,194,303 (unsigned). The accumulators therefore never saturate at legal settings. The clamp is kept, and its arm is excluded from coverage for this reason.
+
+Lag word
+~~~~~~~~
+
+The state of one pixel is 128 bits, held in the lag banks, the register file and the lane result register in the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 14:0
+     - x[n-1] I, signed
+   * - 29:15
+     - x[n-1] Q, signed
+   * - 45:30
+     - y[n-1] I, signed
+   * - 61:46
+     - y[n-1] Q, signed
+   * - 83:62
+     - R1 real, signed
+   * - 105:84
+     - R1 imaginary, signed
+   * - 127:106
+     - R0, unsigned
+
+A compound bank word holds both pixels of a pair: pixel 0 I in bits 14:0 and Q in bits 29:15, pixel 1 I in bits 44:30 and Q in bits 59:45. Bits 63:60 are written as zero.
+
+Position and issue
+------------------
+
+The input buffer holds up to two beats. ``in_ready`` is a flip-flop that is set when the buffer will hold at most one beat after the current edge, and it is ANDed with ``rst_n`` at the port. ``in_data`` is loaded into a buffer entry through that entry's clock gate, with no logic in front of the flip-flops.
+
+The beat at the head of the buffer issues at an edge when it is allowed to, and leaves the buffer at that edge. Edge numbers in this document count from the edge at which the input port accepts a beat (edge 0). With an empty buffer the beat issues at edge 1.
+
+Position counters hold the pair index p (0 to P-1), the angle a and the frame f of the next sample beat. Each sample issue advances them, pair first, then angle, then frame. After the last pair of the final angle of frame E-1 they return to zero and the tile count increments. A tile is open while any counter is nonzero. The tile configuration (P, A, E and the weights) is read at issue and carried with each pair, so a configuration write between tiles never reaches a pair in flight.
+
+A pair of index p belongs to bank b = p mod 2, at word p div 2, in both the compound and the lag banks.
+
+Issue rules
+~~~~~~~~~~~
+
+A beat issues at edge t unless one of these holds:
+
+* It is a sample beat of bank b, and the beat issued at edge t-1 was a sample beat of bank b. One idle cycle is inserted. This happens only where a pass of a tile with an odd number of pairs returns from pair P-1 to pair 0.
+* It needs a register-file slot and the slot at the allocation pointer is busy, as registered after edge t-1. A sample beat at the final angle needs a slot, and so does every beat that returns status (configuration write, status request, reserved beat).
+
+Nothing else stalls issue. The lane pipelines and bank writes never stall.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Compound path
+     - Lag path (final angle only)
+   * - 0
+     - beat accepted into the input buffer
+     -
+   * - 1
+     - issue, weight products registered in carry-save form, compound bank b read (angle above 0)
+     - issue, slot allocated, tag lookup, both lag macros of bank b read (frame above 0 and no hit)
+   * - 2
+     - sum register loaded with partial sum plus weighted sample
+     - lag words written into the slot (W0, W1) after a read
+   * - 3
+     - compound write of bank b (angle below A-1), or at 4 from the bank's write register
+     - operand register loaded with the state (R0, R1 or initial state) and x from the sum register
+   * - 4
+     -
+     - filter stage: y = x - x[n-1], Booth recoding of y[n-1]
+   * - 5
+     -
+     - product stage: partial products reduced to four rows
+   * - 6
+     -
+     - round stage: final reduction, 33-bit carry-propagate add and rounding
+   * - 7
+     -
+     - saturating accumulate, result written into the slot (W2, W3) and into the lane result register
+   * - 8
+     -
+     - lag write-back of bank b from the result register, or at 9 from the write-back register
+
+A status-returning beat registers its status word at edge 1 and writes it into its slot through W0 at edge 2.
+
+Bank schedule
+-------------
+
+Each bank has one port, so a read and a write are never asked of it in one cycle. Reads have priority. A write is made at the first edge at which its bank is not read, from the register that holds its data.
+
+Compound banks
+~~~~~~~~~~~~~~
+
+The sum of a pair issued at edge I (angle below A-1) is written into bank b at edge I+2 straight from the sum register if bank b is not read at I+2. Otherwise it is copied into the bank's write register at I+2 and written at I+3. Same-bank issues are at least two cycles apart, so bank b is never read at both I+2 and I+3, and the write register is always empty again by the next time it is needed. A write therefore lands at I+2 or I+3.
+
+Only final-angle pairs and status-returning beats need a slot, so a beat that writes the compound bank never waits for one itself. Absent backpressure, the beat accepted at edge 0 has at most one beat ahead of it in the buffer. That beat issues at edge 0, or at edge 1 if it waited one cycle for a slot whose write-back waited (see Register file). The beat itself then issues one edge later, or two if the idle cycle of an odd pass falls between them, so at edge 3 at the latest. Its sum is back in its bank at edge 6 at the latest, which meets the specification's limit of 6 cycles after acceptance. The usual case is issue at edge 1 and write at edge 3 or 4.
+
+The next read of the same compound word comes from the same pair at the next angle, at least P issues later. P is at least 4, so the read comes at I+4 or later, after the write at I+3 at the latest.
+
+Lag banks
+~~~~~~~~~
+
+A pair issued at edge I that is not at the final frame is written back into lag bank b at I+7 from the lane result register if bank b is not read at I+7. Otherwise the lag file copies the result register into its write-back register at I+7 and writes it at I+8. The lag read of the same pair happened at I, so the write-back lands 7 or 8 cycles after the bank read, within the specification's limit of 8. The lane pipeline never stalls, so this bound holds with or without backpressure.
+
+At most one write per bank waits, for the same reason as in the compound banks, and a bank is asked for at most one write per edge, because its two candidates (the pairs issued at I and I-1) would be same-bank issues in consecutive cycles. At the end of every final-angle pass a waiting write of one bank and a timely write of the other bank fall on one edge. They go to different macros from different registers.
+
+The write-back is registered on purpose. A write straight from the saturating add into the SRAM at edge 7 would leave about 13 ps at the slow corner for on-chip variation on the clock paths, after the 28 ps of uncertainty and 40 ps of SRAM-to-lane skew.
+
+Register file
+-------------
+
+The register file holds LAG_ENTRIES entries of 128 bits, grouped into N = LAG_ENTRIES / 2 pair slots. Entry 2s holds pixel 0 and entry 2s+1 pixel 1 of slot s. It is built from standard cells and placed as two halves, one beside each correlator lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pixel
+     - Use
+   * - W0, W1
+     - 0, 1
+     - fill from the lag banks at edge 2, and the status word through W0
+   * - W2, W3
+     - 0, 1
+     - lane results at edge 7
+   * - R0, R1
+     - 0, 1
+     - lane operands at edge 3
+   * - R2, R3
+     - 0, 1
+     - output packer
+
+Slots
+~~~~~
+
+Each slot has a busy flag, a kind (write-back, result or status), the pair index as its tag, a current flag, the last-pair flag and a ready flag that tells the packer that its data is present. A slot is allocated at the issue of every final-angle sample beat and of every status-returning beat, at the allocation pointer, which then advances by one modulo N. Allocation sets busy and, for a sample beat, records the tag. A final-angle pair of frames 0 to E-2 takes a write-back slot and a pair of frame E-1 a result slot. Allocation also clears the current flag of every other slot with the same tag, so at most one slot is current for a pair index.
+
+Busy is cleared when the slot is released:
+
+* a write-back slot at the edge at which its lag bank is written,
+* a result or status slot at the edge at which the packer reads it.
+
+A release and an allocation of one slot never fall on one edge, because allocation looks at busy as registered after the previous edge. Allocation takes priority in the logic all the same.
+
+Hit and forwarding
+~~~~~~~~~~~~~~~~~~
+
+At the issue of a final-angle pair of frame 1 or later, the pair hits if a busy, current write-back slot carries its pair index. A hit takes its operand from that slot and neither reads the lag bank nor writes its own fill. A miss reads the lag bank at issue and fills its own slot at edge 2. A pair of frame 0 neither looks up nor reads, and its lane loads the initial state. A result slot is never a write-back slot, so a new tile cannot pick up the state of an old tile, and the frame-0 allocation of a new tile removes the current flag of any older slot with the same tag.
+
+A pair returns D issues after its previous final-angle issue, and D is at least 4 (a tile of 4 pairs with one angle). Its operand is read at edge I+2 of the new issue, which is edge I+6 or later of the previous one, so the previous result is present.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write port
+     - Read port
+     - Same cycle (forwarded)
+     - Next cycle or later (stored)
+   * - W2, W3
+     - R0, R1
+     - D = 4, the result written at edge 7 of the previous issue is the operand at edge 3 of this one
+     - D = 5 to 8 with a hit
+   * - W2, W3
+     - R2, R3
+     - the output stage has room at edge 7
+     - the output stage is full at edge 7
+   * - W0, W1
+     - R0, R1
+     - never
+     - every miss, read at edge 3 after the fill at edge 2
+   * - W0
+     - R2
+     - never
+     - every status word, read at edge 3 or later
+
+The forward from W2 and W3 starts at the round-stage registers and runs through the saturating add and the R0 or R1 select into the operand register. It is the critical recurrence of the block, so the correlator lane has exactly four stages between its operand and result registers and the select is decoded one edge early.
+
+Release timing and depth
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write-back slot allocated at edge I is written back at I+7 in the usual case and released then, so its next allocation can be at I+8. A result slot is read by the packer at I+6 or later. With N = 8 slots and one allocation per cycle, a slot comes round every 8 allocations, at I+8 or later, so allocation never stalls in a stream without backpressure unless a write-back waits one cycle. A wait happens only after a parity shift of the issue stream (an odd pass, or a status-returning beat inside a pass) and costs at most one cycle.
+
+With N = 7 a slot is due at I+7, one edge before its release, and a final-angle pass issues 7 pairs every 8 cycles. At 8 angles that gives 0.982 pairs per cycle on the workload, below the goal of 0.99. N = 8 (16 entries) is therefore the smallest depth that keeps the full rate. Settings of 12 and 14 entries work with this slowdown in the final-angle pass. Slots beyond 8 only add area.
+
+A hit can be issued up to the edge before its slot is released and reads its operand two edges later. A new occupant of the slot writes its fill one edge after allocation, at the same edge as that read, so the read still sees the old data. A new occupant that is itself a hit on the same slot writes nothing before its result.
+
+Output packer
+-------------
+
+The packer keeps a queue of output slots (result and status) in allocation order, which is the order of the input beats. The slot at the head is taken into the output stage when its data is present, either stored in the slot or being written into it at that edge (forwarded from W2 and W3), and the output stage holds at most one beat after the edge. The decision uses only registered state of the output stage, so ``out_ready`` drives only the output stage.
+
+The output stage has two entries. The head entry drives ``out_data`` from flip-flops, and ``out_valid`` is its valid flip-flop ANDed with ``rst_n``. A beat counts as taken only at an edge at which the gated ``out_valid`` and ``out_ready`` are both high.
+
+Reset
+-----
+
+``rst_n`` is registered twice near the south edge, and the second register drives the internal reset through a buffer tree. The internal reset clears the input buffer, ``in_ready``, the configuration registers (to the values in the interface document), the position counters, the tile count, every valid bit of the pipelines, the bank write registers, the slot flags, the allocation pointer, the packer queue and the output stage. Data registers, register-file entries and SRAM contents are not reset, because each is written before it is read.
+
+``rst_n`` must be low for at least 4 consecutive edges. If rst_n is first sampled low at edge k, the internal reset clears the registers at edge k+2 and holds them through the edge after the last low sample plus one. The port gates hold ``in_ready`` and ``out_valid`` low from edge k onward, before the registers are cleared, so no transfer completes into or out of logic that is about to be reset. With rst_n first sampled high at edge r, the internal reset is last active at edge r+1, ``in_ready`` can be set at edge r+2, and the first beat is accepted at edge r+3 at the earliest. Three low edges would already keep the ports quiet; the fourth is margin for the distribution of the internal reset.
+
+Modes, scan and clocks
+----------------------
+
+There is one clock, ``clk``, and no asynchronous input besides the scan ports in shift. The functional mode runs at 941 ps with ``scan_en`` held low. The scan shift mode runs at 10 ns with ``scan_en`` held high. Capture is not a signed-off mode.
+
+Every flip-flop is a kit scan flip-flop in one of 8 chains, stitched by placement, from ``scan_in`` to ``scan_out`` on the south edge. The SRAMs are not scanned, and their chip enables are forced off while ``scan_en`` is high. After a shift the engine must be reset.
+
+Clock gates are the kit's ICG cell behind ``cfm_clock_gate``, with ``scan_en`` on the test enable. They sit on each compound and correlator lane stage, on each register-file slot and on the bank write registers and the input and output stage entries.
+
+Verification
+------------
+
+The reference model (``tb/cfm_model.sv``) computes every output beat from the input beats at the transaction level, from this document and the interface document alone. The self-checking testbench (``tb/cfm_tb.sv``) compares every output beat bit for bit. The schedule is held by assertions in the RTL beside the logic they check, because the testbench observes only the ports:
+
+* no bank is asked for a read and a write, or two writes, in one cycle,
+* every compound write lands within 3 cycles of its pair's issue, and every lag write-back within 8 cycles of its bank read,
+* no stage register is overwritten while its result is still waiting.
+
+The testbench checks at the ports that no beat is transferred at an edge at which ``rst_n`` is low.
