@@ -111,7 +111,7 @@ Sample beats carry one pixel pair, pixel 0 being the even pixel. A tile of P pix
 Configuration registers
 -----------------------
 
-A configuration write is applied only between tiles, which means that in stream order it follows the last sample beat of a tile (or reset) and precedes the first sample beat of the next tile. It then takes effect with the next tile. A write whose register number is unknown, whose value is out of range or which arrives inside a tile is rejected. A rejected write leaves every register unchanged, and its status beat shows each of the errors that applied.
+A configuration write is applied only between tiles, which means that in stream order it follows the last sample beat of a tile (or reset) and precedes the first sample beat of the next tile. It then takes effect with the next tile. A write whose register number is unknown, whose value is out of range or which arrives inside a tile is rejected. A rejected write leaves every register unchanged, and its status beat shows each of the errors that applied. A write to an unknown register sets only the unknown-register error, since no range applies to it.
 
 .. list-table::
    :header-rows: 1

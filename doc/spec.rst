@@ -264,14 +264,14 @@ A hit can be issued up to the edge before its slot is released and reads its ope
 Output packer
 -------------
 
-The packer keeps a queue of output slots (result and status) in allocation order, which is the order of the input beats. The slot at the head is taken into the output stage when its data is present, either stored in the slot or being written into it at that edge (forwarded from W2 and W3), and the output stage holds at most one beat after the edge. The decision uses only registered state of the output stage, so ``out_ready`` drives only the output stage.
+The packer keeps a queue of output slots (result and status) in allocation order, which is the order of the input beats. The slot at the head is taken into the output stage when its data is present, either stored in the slot or being written into it at that edge (forwarded from W2 and W3), and the output stage, as registered after the previous edge, is not full. The decision uses only registered state of the output stage, so ``out_ready`` drives only the output stage.
 
 The output stage has two entries. The head entry drives ``out_data`` from flip-flops, and ``out_valid`` is its valid flip-flop ANDed with ``rst_n``. A beat counts as taken only at an edge at which the gated ``out_valid`` and ``out_ready`` are both high.
 
 Reset
 -----
 
-``rst_n`` is registered twice near the south edge, and the second register drives the internal reset through a buffer tree. The internal reset clears the input buffer, ``in_ready``, the configuration registers (to the values in the interface document), the position counters, the tile count, every valid bit of the pipelines, the bank write registers, the slot flags, the allocation pointer, the packer queue and the output stage. Data registers, register-file entries and SRAM contents are not reset, because each is written before it is read.
+``rst_n`` is registered twice near the south edge, and the second register drives the internal reset through a buffer tree. The internal reset clears the input buffer, ``in_ready``, the configuration registers (to the values in the interface document), the position counters, the tile count, every valid bit of the pipelines, the bank write registers, the busy, current and ready flags of every slot, the allocation pointer, the packer queue and the output stage. Data registers, register-file entries, the slot kind, tag and last-pair fields and SRAM contents are not reset, because each is written before it is read.
 
 ``rst_n`` must be low for at least 4 consecutive edges. If rst_n is first sampled low at edge k, the internal reset clears the registers at edge k+2 and holds them through the edge after the last low sample plus one. The port gates hold ``in_ready`` and ``out_valid`` low from edge k onward, before the registers are cleared, so no transfer completes into or out of logic that is about to be reset. With rst_n first sampled high at edge r, the internal reset is last active at edge r+1, ``in_ready`` can be set at edge r+2, and the first beat is accepted at edge r+3 at the earliest. Three low edges would already keep the ports quiet; the fourth is margin for the distribution of the internal reset.
 

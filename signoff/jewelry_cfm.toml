@@ -29,3 +29,8 @@ reason = "scan flip-flops are swapped in and stitched into chains after placemen
 
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "cfm_correlator_lane"
+text = ["power_total[22] ? '1"]
+reason = "R0 sums at most 15 rounded powers of at most 64,993, so it stays below 974,896 and never reaches the 22-bit clamp (Jewelry-CFM specification, Accumulator bound)"
