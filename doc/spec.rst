@@ -255,9 +255,9 @@ The forward from W2 and W3 starts at the round-stage registers and runs through 
 Release timing and depth
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write-back slot allocated at edge I is written back at I+7 in the usual case and released then, so its next allocation can be at I+8. A result slot is read by the packer at I+6 or later. With N = 8 slots and one allocation per cycle, a slot comes round every 8 allocations, at I+8 or later, so allocation never stalls in a stream without backpressure unless a write-back waits one cycle. A wait happens only after a parity shift of the issue stream (an odd pass, or a status-returning beat inside a pass) and costs at most one cycle.
+A write-back slot allocated at edge I is written back at I+7 in the usual case and released then, so its next allocation can be at I+8. A result slot is read by the packer at I+6 or later. With N = 8 slots or more and one allocation per cycle, a slot comes round every 8 allocations, at I+8 or later, so allocation never stalls in a stream without backpressure unless a write-back waits one cycle. A wait happens only after a status-returning beat inside a final-angle pass, which shifts the bank parity of the issue stream, and it costs at most one cycle. An odd pass does not shift the parity, because with its idle cycle it spans an even number of cycles.
 
-With N = 7 a slot is due at I+7, one edge before its release, and a final-angle pass issues 7 pairs every 8 cycles. At 8 angles that gives 0.982 pairs per cycle on the workload, below the goal of 0.99. N = 8 (16 entries) is therefore the smallest depth that keeps the full rate. Settings of 12 and 14 entries work with this slowdown in the final-angle pass. Slots beyond 8 only add area.
+With N = 7 a slot is due at I+7, one edge before its release, and a final-angle pass issues 7 pairs every 8 cycles. At 8 angles that gives 0.982 pairs per cycle on the workload, below the goal of 0.99. N = 8 (16 entries) is therefore the smallest depth that keeps the full rate. Settings of 12 and 14 entries work with this slowdown in the final-angle pass. Slots beyond 8 add area and no rate.
 
 A hit can be issued up to the edge before its slot is released and reads its operand two edges later. A new occupant of the slot writes its fill one edge after allocation, at the same edge as that read, so the read still sees the old data. A new occupant that is itself a hit on the same slot writes nothing before its result.
 
@@ -283,6 +283,29 @@ There is one clock, ``clk``, and no asynchronous input besides the scan ports in
 Every flip-flop is a kit scan flip-flop in one of 8 chains, stitched by placement, from ``scan_in`` to ``scan_out`` on the south edge. The SRAMs are not scanned, and their chip enables are forced off while ``scan_en`` is high. After a shift the engine must be reset.
 
 Clock gates are the kit's ICG cell behind ``cfm_clock_gate``, with ``scan_en`` on the test enable. They sit on each compound and correlator lane stage, on each register-file slot and on the bank write registers and the input and output stage entries.
+
+Size
+----
+
+The register-file depth was set from the first synthesis of the full design at the slow corner. The rule is to take the even depth from 12 to 20 entries that brings the placed cell count nearest 50,000, without adding logic for size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LAG_ENTRIES
+     - Cells after synthesis
+     - Standard cells as placed
+     - Flip-flops
+   * - 16
+     - 43,180
+     - 42,181
+     - 5,898
+   * - 20
+     - 46,319
+     - 45,040
+     - 6,492
+
+LAG_ENTRIES is 20 (10 slots). The design stays below 50,000 cells as placed at the largest accepted depth, so the planned size of the block is corrected to about 45,000 placed standard cells before clock-tree synthesis and hold repair, which add a few thousand. The two extra slots add no rate, since 8 slots already keep the full rate, and they give margin against a write-back that waits.
 
 Verification
 ------------

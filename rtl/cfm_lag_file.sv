@@ -1,5 +1,5 @@
 module cfm_lag_file #(
-  parameter int LAG_ENTRIES = 16,
+  parameter int LAG_ENTRIES = 20,
   localparam int SLOTS = LAG_ENTRIES / 2,
   localparam int SLOT_BITS = $clog2(SLOTS)
 ) (

@@ -1,5 +1,5 @@
 module jewelry_cfm #(
-  parameter int LAG_ENTRIES = 16
+  parameter int LAG_ENTRIES = 20
 ) (
   input  logic clk,
   input  logic rst_n,

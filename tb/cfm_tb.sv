@@ -75,6 +75,7 @@ module cfm_tb;
   longint edge_number = 0;
   longint edge_limit = 100000;
   longint accept_edge[$];
+  longint take_edge[$];
   int errors = 0;
 
   bit in_fire_seen = 1'b0;
@@ -114,10 +115,10 @@ module cfm_tb;
       return $sformatf("result pair %0d last %0d pixel0 R1 (%0d, %0d) R0 %0d pixel1 R1 (%0d, %0d) R0 %0d",
                        word[140:132], word[141], $signed(word[21:0]), $signed(word[43:22]), word[65:44],
                        $signed(word[87:66]), $signed(word[109:88]), word[131:110]);
-    return $sformatf({"status kind %0d register %0d errors %b open %0d tiles %0d A %0d E %0d pixels %0d ",
-                      "weights %h %h spare %h"},
-                     word[105:104], word[109:106], word[103:100], word[110], word[99:84], word[67:64],
-                     word[72:68], word[83:73], word[63:32], word[31:0], {word[143:142], word[141:111]});
+    return {$sformatf("status kind %0d register %0d errors %b open %0d tiles %0d ", word[105:104], word[109:106],
+                      word[103:100], word[110], word[99:84]),
+            $sformatf("A %0d E %0d pixels %0d weights %h %h spare %h", word[67:64], word[72:68], word[83:73],
+                      word[63:32], word[31:0], {word[143:142], word[141:111]})};
   endfunction
 
   task automatic take_output();
@@ -146,10 +147,16 @@ module cfm_tb;
       fail($sformatf("beat taken %0d edges after its input beat, %0d expected", latency,
                      latency - (edge_number - due)));
     last_take_edge = edge_number;
+    take_edge.push_back(edge_number);
     if (expected[143:142] == 2'd0) results_taken++;
     else status_taken++;
     if (output_held) stalled_takes++;
   endtask
+
+  // index of the next output beat to be produced
+  function automatic longint next_beat();
+    return take_edge.size() + model.expected.size();
+  endfunction
 
   task automatic take_input();
     int queued = model.expected.size();
@@ -400,12 +407,16 @@ module cfm_tb;
 
   // one tile of P x A x E sample beats, with requests only inside it
   task automatic send_tile(int pairs, int angles, int frames, int pattern, int pass_gap = 0,
-                           int drop_offset = -1, int interject_percent = 0, int beat_limit = -1);
+                           int drop_offset = -1, int interject_percent = 0, int beat_limit = -1, int beat_first = 0);
     int sent = 0;
     for (int frame = 0; frame < frames; frame++)
       for (int angle = 0; angle < angles; angle++)
         for (int pair = 0; pair < pairs; pair++) begin
           if (sent == beat_limit) return;
+          if (sent < beat_first) begin
+            sent++;
+            continue;
+          end
           if (sent > 0 && interject_percent > 0 && chance(StreamStimulus, interject_percent))
             send(random_request());
           send(sample_beat(pattern, pair, frame));
@@ -508,6 +519,110 @@ module cfm_tb;
                             32'hFFFF_8080}, "reserved kind");
     for (int p = 0; p < 4; p++) expect_word(reference, result_word(p, p == 3, 0, 62, 93, 0, -62, 93), "rotation");
     if (reference.expected.size() != 0) fail("model check: extra beats");
+  endtask
+
+  // directed sequences
+  int split_requests = 0;
+  int split_confirmed = 0;
+  int stalled_boundaries = 0;
+
+  task automatic request_between_tiles(int pairs, int angles, int frames);
+    longint accepted[3];
+    longint result_index;
+
+    configure(angles, frames, 2 * pairs, random_weights(), random_weights());
+    drain();
+    send_tile(pairs, angles, frames, PatternRandom, 0, -1, 0, pairs * angles * frames - 1);
+    send(sample_beat(PatternRandom, pairs - 1, frames - 1));
+    accepted[0] = last_accept_edge;
+    result_index = next_beat() - 1;
+    send(status_beat());
+    accepted[1] = last_accept_edge;
+    send(sample_beat(PatternRandom, 0, 0));
+    accepted[2] = last_accept_edge;
+    send_tile(pairs, angles, frames, PatternRandom, 0, -1, 0, -1, 1);
+    drain();
+
+    if (accepted[1] != accepted[0] + 1 || accepted[2] != accepted[1] + 1) begin
+      fail($sformatf("last pair, status request and next sample accepted at edges %0d, %0d and %0d", accepted[0],
+                     accepted[1], accepted[2]));
+      return;
+    end
+    if (take_edge.size() < result_index + 2) return;
+    if (take_edge[result_index] != accepted[0] + 8)
+      fail($sformatf("last result of the tile taken %0d edges after its sample, 8 expected",
+                     take_edge[result_index] - accepted[0]));
+    if (take_edge[result_index + 1] != accepted[0] + 9)
+      fail($sformatf("status beat behind the last result taken %0d edges after the last sample, 9 expected",
+                     take_edge[result_index + 1] - accepted[0]));
+  endtask
+
+  // one angle, with a status request before pair 1 + (first + step x frame) mod (P - 1) of every pass
+  task automatic send_split_tile(int pairs, int frames, int first, int step);
+    for (int frame = 0; frame < frames; frame++) begin
+      int position = 1 + (first + step * frame) % (pairs - 1);
+      for (int pair = 0; pair < pairs; pair++) begin
+        if (pair == position) begin
+          longint previous = last_accept_edge;
+          bit in_pass = model.pair == position && model.angles == 1 && model.tile_pixels == 2 * pairs;
+          send(status_beat());
+          split_requests++;
+          if (in_pass && last_accept_edge - previous <= 2) split_confirmed++;
+          note($sformatf("status request before pair %0d of frame %0d, %0d edges after the pair before it", pair,
+                         frame, last_accept_edge - previous));
+        end
+        send(sample_beat(PatternRandom, pair, frame));
+      end
+    end
+  endtask
+
+  // out_ready is held low over a tile, five writes and the next tile, and released once in_ready has stayed low
+  task automatic stall_between_tiles(int pairs, int round);
+    int next_pairs = 4 + round % 3;
+    bit [63:0] writes[5];
+    longint results;
+    longint statuses;
+
+    configure(1, 4, 2 * pairs, random_weights(), random_weights());
+    drain();
+    results = results_taken;
+    statuses = status_taken;
+    writes[0] = write_beat(4'd2, 2);
+    writes[1] = write_beat(4'd4, 2 * next_pairs + 1);
+    writes[2] = write_beat(4'(5 + round), 8);
+    writes[3] = write_beat(4'd4, 2 * next_pairs);
+    writes[4] = round % 2 ? write_beat(4'd0, random_weights()) : write_beat(4'd3, 32'h0000_0104);
+
+    ready_mode = ReadyLow;
+    fork
+      begin
+        send_tile(pairs, 1, 4, PatternRandom);
+        foreach (writes[k]) send(writes[k]);
+        send_tile(next_pairs, 2, 4, PatternRandom);
+      end
+      begin
+        int low_cycles = 0;
+        int waited = 0;
+        while (low_cycles < 8 && waited < 1000) begin
+          @(negedge clk);
+          low_cycles = in_ready ? 0 : low_cycles + 1;
+          waited++;
+        end
+
+        // the output stage holds 2 beats and a full-rate register file at least 8 slots
+        if (low_cycles < 8) fail($sformatf("in_ready did not fall with %0d pairs behind a stalled output", pairs));
+        else if (model.expected.size() < 10)
+          fail($sformatf("in_ready fell with %0d output beats owed, 10 expected", model.expected.size()));
+        else stalled_boundaries++;
+        note($sformatf("out_ready released with %0d output beats owed", model.expected.size()));
+        ready_mode = ReadyAlways;
+      end
+    join
+    drain();
+
+    if (results_taken - results != pairs + next_pairs || status_taken - statuses != 5)
+      fail($sformatf("%0d results and %0d status beats after a stalled tile boundary, %0d and 5 expected",
+                     results_taken - results, status_taken - statuses, pairs + next_pairs));
   endtask
 
   // runs
@@ -684,6 +799,25 @@ module cfm_tb;
     end
     drain();
 
+    // a status request between the last pair of a tile and the first pair of the next
+    request_between_tiles(4, 1, 4);
+    request_between_tiles(6, 2, 5);
+    request_between_tiles(8, 3, 4);
+    request_between_tiles(5, 1, 4);
+    request_between_tiles(7, 2, 4);
+    request_between_tiles(9, 1, 5);
+
+    // status requests inside the final-angle passes of odd tiles
+    for (int pairs = 5; pairs <= 9; pairs += 2) begin
+      configure(1, 6, 2 * pairs, random_weights(), random_weights());
+      for (int first = 0; first < 4; first++)
+        for (int step = 0; step < 3; step++) send_split_tile(pairs, 6, first, step);
+      drain();
+    end
+    if (split_confirmed != split_requests || split_requests == 0)
+      fail($sformatf("%0d of %0d status requests confirmed inside a final-angle pass", split_confirmed,
+                     split_requests));
+
     // the same under random gaps and backpressure
     gap_percent = 20;
     gap_max = 3;
@@ -803,6 +937,10 @@ module cfm_tb;
     join
     if (!in_ready_fell) fail("in_ready never fell under result backpressure");
     drain();
+
+    // configuration writes and the next tile arrive behind a full output stage
+    for (int pairs = 5; pairs <= 13; pairs++) stall_between_tiles(pairs, pairs - 5);
+    if (stalled_boundaries != 9) fail($sformatf("%0d of 9 tile boundaries stalled", stalled_boundaries));
 
     // stalls in every phase
     for (int round = 0; round < 12; round++) begin
