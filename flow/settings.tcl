@@ -1,0 +1,37 @@
+# synthesis
+set design jewelry_cfm
+set vt_flavors {LVT RVT SLVT}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+set scan_flop_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 1.8
+set core_margin 2.16
+set lag_channel_width 30.24
+set compound_gap_share 0.4
+set macro_halo {2.16 1.08}
+set macro_orientations {R0 MY}
+set tap_distance 25
+set pin_layer M5
+set pin_order_file constraints/pin_order.txt
+set in_pin_span {0.02 0.32}
+set out_pin_span {0.40 0.98}
+set south_pin_pitch 1.44
+
+# power grid
+set rail_pitch 0.54
+set supply_pin_layer M9
+
+# placement
+set place_density 0.62
+set scan_chains 8
+
+# routing layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_only_layers {M8 M9}
