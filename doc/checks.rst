@@ -1,7 +1,7 @@
 Jewelry-CFM own checks
 ======================
 
-Jewelry-CFM is a flat ASAP7 block with six SRAMs, one clock, a synchronous reset and eight scan chains. The sign-off run judges its function, timing and layout, but it does not simulate the netlist from an unknown state, shift the scan chains, count threshold flavours, hold the clock tree to the planning figures or compare the outline with the first floorplan. Five checks of the project's own cover these points. They are make targets, defined in the checks fragment of the top makefile, and each one reads the build of one flow run.
+Jewelry-CFM is a flat ASAP7 block with six SRAMs, one clock, a synchronous reset and eight scan chains. The sign-off run judges its function, timing and layout, but it does not simulate the netlist from an unknown state, shift the scan chains, count threshold flavours, hold the clock tree to the planning figures or compare the outline with the first floorplan. Five further checks cover these points. They are make targets, defined in the checks fragment of the top makefile, and each one reads the build of one flow run.
 
 Running the checks
 ------------------
@@ -59,7 +59,7 @@ A check prints one line for each item it judges, starting with ``pass`` or ``FAI
 Four-state reset simulation
 ---------------------------
 
-``check-xprop`` simulates the netlist in Icarus Verilog from the all-X state that Icarus gives every register at time zero. Cells are simulated with the platform's Verilog models, which the kit provides for its RVT cells only. LVT and SLVT cells have the same functions, so the netlist is simulated with each flavour renamed to its RVT twin. The SRAMs use the platform's fakeram models. Icarus cannot parse the edge-sensitive path in their specify blocks, so a copy without those blocks is made under ``build/checks`` for each run. The kit's files are otherwise read where they are installed.
+``check-xprop`` simulates the netlist in Icarus Verilog from the all-X state that Icarus gives every register at time zero. Cells are simulated with the platform's Verilog models, which the kit provides for its RVT cells only. LVT and SLVT cells have the same functions, so the netlist is simulated with each flavour renamed to its RVT twin. The SRAMs use the platform's fakeram models. Icarus cannot parse the edge-sensitive path in their specify blocks, so a copy without those blocks is made under ``build/checks`` for each run. The kit's files are otherwise read where they are installed. The cell models have no delay, so a flip-flop behind more clock buffers than its neighbour would see the neighbour's new output at the same edge once the clock tree is built. To avoid that race, each flip-flop is simulated inside a wrapper that adds 10 ps from clock to output.
 
 The testbench holds ``rst_n`` low for four rising edges with ``in_valid`` low, ``out_ready`` high and ``scan_en`` low. It then reads the ports 0.1 ns ahead of each rising edge, from edge r (the first edge at which ``rst_n`` is sampled high) for 20 idle cycles, and sends one status request (``in_data[63:62]`` = 2) once those cycles have passed.
 
@@ -135,7 +135,7 @@ At FF, insertion and skew are printed as a note and are not judged. The skew fig
 Outline
 -------
 
-``check-outline`` compares the die and core of the database with the outline frozen in the outline file of the scripts folder, which gives both in micrometres. The current values are those of the trial floorplan with the 20-entry register file (die 217.566 x 122.580 um, core from 2.160 to 215.406 um in x and from 2.160 to 120.420 um in y). They must be replaced by the first floorplan of the released flow when the outline is frozen.
+``check-outline`` compares the die and core of the database with the outline frozen in the outline file of the scripts folder, which gives both in micrometres. The current values are those of the trial floorplan with the 20-entry register file, which the Jewelry-CFM physical design document gives under Core and die (die 217.566 x 122.580 um, core from 2.160 to 215.406 um in x and from 2.160 to 120.420 um in y). They must be replaced by the first floorplan of the released flow when the outline is frozen.
 
 .. list-table::
    :header-rows: 1

@@ -68,7 +68,7 @@ Ports
      - 8
      - output
      - south
-     - Scan chain outputs.
+     - Scan chain outputs. Low while ``scan_en`` is low.
 
 The order of the ``in_`` and ``out_`` pins along the north edge is given in the pin-order file (`constraints/pin_order.txt`) and in the Jewelry-CFM integration notes.
 

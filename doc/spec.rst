@@ -280,7 +280,7 @@ Modes, scan and clocks
 
 There is one clock, ``clk``, and no asynchronous input besides the scan ports in shift. The functional mode runs at 941 ps with ``scan_en`` held low. The scan shift mode runs at 10 ns with ``scan_en`` held high. Capture is not a signed-off mode.
 
-Every flip-flop is a kit scan flip-flop in one of 8 chains, stitched by placement, from ``scan_in`` to ``scan_out`` on the south edge. The SRAMs are not scanned, and their chip enables are forced off while ``scan_en`` is high. After a shift the engine must be reset.
+Every flip-flop is a kit scan flip-flop in one of 8 chains, stitched by placement, from ``scan_in`` to ``scan_out`` on the south edge. The SRAMs are not scanned, and their chip enables are forced off while ``scan_en`` is high. Each ``scan_out`` pin is the last flip-flop of its chain ANDed with ``scan_en``, so the scan outputs stay low in functional operation, as the RTL (which ties them low) states. After a shift the engine must be reset.
 
 Clock gates are the kit's ICG cell behind ``cfm_clock_gate``, with ``scan_en`` on the test enable. They sit on each compound and correlator lane stage, on each register-file slot and on the bank write registers and the input and output stage entries.
 

@@ -57,10 +57,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [output_net $inst]
   }
 
+  # scan_out follows the chain only while scan_en is high, so it stays low in
+  # functional operation as the RTL and the interface state
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate_master] "scan_out_gate_$chain"]
+  lassign [[lindex $members end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  $scan_out connect $gated
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie

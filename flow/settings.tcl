@@ -30,6 +30,7 @@ set supply_pin_layer M9
 # placement
 set place_density 0.62
 set scan_chains 8
+set scan_out_gate_master AND2x2_ASAP7_75t_L
 
 # routing layers
 set signal_layers {M2 M7}

@@ -1,0 +1,121 @@
+source flow/setup.tcl
+source flow/corners.tcl
+
+read_db $build_dir/3_place.odb
+read_corners {ss ff}
+read_sdc constraints/${design}_build.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# SRAM clock pins off the clock while the tree is built
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clock_pins $pin
+  $pin disconnect
+}
+
+# Sink clustering is left off and so are dummy loads. Clustering gave a wider
+# spread between the gated branches, and the dummy inverter of a second
+# corner stops the tree builder (CTS-0118).
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# ungated leaf nets of the register tree
+set leaf_nets {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set clocks_register 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} continue
+    if {[$master isSequential]} {
+      set clocks_register 1
+    } else {
+      lappend queue [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$clocks_register} { lappend leaf_nets $net }
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# the flip-flops that launch into an SRAM or capture from it
+proc lane_clock_pins {macro} {
+  set inputs [get_pins -of_objects $macro -filter "direction == input"]
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set cells [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
+    [get_fanout -from $outputs -flat -endpoints_only -only_cells]]
+  set pins {}
+  foreach cell $cells {
+    if {[string match fakeram* [get_property $cell ref_name]]} continue
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    if {[llength $clock_pin] == 1} { lappend pins $clock_pin }
+  }
+  return $pins
+}
+
+# Each SRAM clock pin goes onto the nearest ungated leaf net whose arrival
+# best matches its lane flops. Left on the tree builder's own macro tree, the
+# SRAMs were clocked about 150 ps ahead of those flops.
+set report [open $build_dir/reports/cts_sram_clocks.txt w]
+foreach iterm $sram_clock_pins {
+  set name [[$iterm getInst] getName]
+  set pin [get_pins $name/clk]
+  set lane [lane_clock_pins [get_cells $name]]
+  set target [mean_arrival $lane]
+  set x [[$iterm getBBox] xCenter]
+  set y [[$iterm getBBox] yCenter]
+  set nearest {}
+  foreach net $leaf_nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    lappend nearest [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+  }
+  set best {}
+  foreach candidate [lrange [lsort -integer -index 0 $nearest] 0 5] {
+    set net [lindex $candidate 1]
+    $iterm connect $net
+    estimate_parasitics -placement
+    set offset [expr {[get_property $pin arrival_max_rise] - $target}]
+    if {![llength $best] || abs($offset) < abs([lindex $best 0])} { set best [list $offset $net] }
+    $iterm disconnect
+  }
+  $iterm connect [lindex $best 1]
+  puts $report [format "%-34s on %-22s %4d lane flops at %6.1f ps, SRAM %+6.1f ps" $name \
+    [[lindex $best 1] getName] [llength $lane] $target [lindex $best 0]]
+}
+close $report
+estimate_parasitics -placement
+
+# port budgets from the built tree, then repair
+set ::clock_tree_built 1
+read_sdc constraints/${design}_build.sdc
+estimate_parasitics -placement
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_corners cts
+report_clock_skew -digits 1 > $build_dir/reports/cts_skew.txt
+report_clock_latency -digits 1 >> $build_dir/reports/cts_skew.txt
+write_stage 4_cts
