@@ -92,7 +92,7 @@ Scan shift
 
 Each chain receives its own 48-bit pattern on its ``scan_in`` bit, followed by zeros. The pattern is a walking one at bit 4 plus the chain number, eight alternating pairs and the chain number and its complement, so that a chain that is one stage short or long, or fed from another chain, gives a different sequence. ASAP7's SDFH cells have only the inverted output QN, so a chain inverts once at each stage. The pattern is therefore expected on ``scan_out`` inverted when the chain length is odd, with its first bit after exactly as many edges as the chain has flip-flops. An item ``scan/chainN`` fails if any of the 48 bits differs or is unknown, and its line shows the bits that were seen.
 
-The shift runs at the simulator's convenience, with no timing. Capture is not simulated, since capture is not a signed-off mode.
+The shift is simulated without timing. Capture is not simulated, since capture is not a signed-off mode.
 
 Threshold flavours
 ------------------

@@ -307,6 +307,11 @@ The register-file depth was set from the first synthesis of the full design at t
 
 LAG_ENTRIES is 20 (10 slots). The design stays below 50,000 cells as placed at the largest accepted depth, so the planned size of the block is corrected to about 45,000 placed standard cells before clock-tree synthesis and hold repair, which add a few thousand. The two extra slots add no rate, since 8 slots already keep the full rate, and they give margin against a write-back that waits.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit ``6ff3c31`` with LAG_ENTRIES = 20. The frozen netlist has 46,319 cells after synthesis, and the outline derived from it is fixed at a die of 217.566 x 122.580 um and a core of 213.246 x 118.260 um, with the pin order of ``constraints/pin_order.txt``. The floorplan check holds the layout to this outline and order. A later RTL change needs a reason from a report, a review or a failing test, and must keep the outline and the pin order.
+
 Verification
 ------------
 

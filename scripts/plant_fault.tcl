@@ -1,0 +1,90 @@
+set fault $::env(FAULT)
+read_db $::env(FAULT_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc port_driver {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "no driver on port $name"
+}
+
+switch $fault {
+  xprop {
+    # the out_valid port loses its driver and floats
+    set driver [port_driver out_valid]
+    $driver disconnect
+    puts "fault: [[$driver getInst] getName]/[[$driver getMTerm] getName] no longer drives out_valid"
+  }
+
+  scan {
+    # chain 3 skips one flip-flop: flop 400 takes its scan input from flop 398
+    set net [[$block findBTerm "scan_in\[3\]"] getNet]
+    set chain {}
+    while {$net ne "NULL" && [llength $chain] < 400} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          lappend chain $inst
+          set next [[$inst findITerm QN] getNet]
+          break
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+    if {[llength $chain] < 400} { error "chain 3 ends after [llength $chain] flops" }
+    set target [[lindex $chain 399] findITerm SI]
+    $target disconnect
+    $target connect [[[lindex $chain 397] findITerm QN] getNet]
+    puts "fault: [[lindex $chain 399] getName] takes SI from [[lindex $chain 397] getName]"
+  }
+
+  vt {
+    # every RVT cell with an SLVT twin becomes SLVT
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_R$} $name _ASAP7_75t_SL twin]} continue
+      if {[regexp {^(FILLER|TAPCELL|DECAP)} $name]} continue
+      set master [$db findMaster $twin]
+      if {$master ne "NULL" && [$inst swapMaster $master]} { incr swapped }
+    }
+    puts "fault: $swapped RVT cells swapped to SLVT"
+  }
+
+  clock {
+    # a delay cell ahead of one SRAM clock pin
+    set macro [$block findInst u_lag_bank0_pixel0.u_sram.u_macro]
+    set clock_pin [$macro findITerm clk]
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    set cell [odb::dbInst_create $block [$db findMaster HB4xp67_ASAP7_75t_R] fault_clock_delay]
+    $cell setLocation {*}[$macro getLocation]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set delayed [odb::dbNet_create $block fault_clock_delayed]
+    [$cell findITerm Y] connect $delayed
+    $clock_pin connect $delayed
+    puts "fault: HB4xp67 delay cell ahead of [$macro getName]/clk"
+  }
+
+  outline {
+    # the die grows by one placement site
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
+    puts "fault: die widened to [expr {([$die xMax] + 54) / double([$block getDbUnitsPerMicron])}] um"
+  }
+
+  default {
+    error "unknown fault $fault"
+  }
+}
+
+write_db $::env(FAULT_OUT)
