@@ -17,6 +17,19 @@ SYNTH_INPUTS := $(RTL_FILES) flow/settings.tcl flow/synth.tcl flow/abc.script co
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/pdn.tcl flow/scan_replace.tcl constraints/pin_order.txt
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SETUP) $(SDC) flow/corners.tcl flow/cts.tcl
+ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SETUP) $(SDC) flow/corners.tcl flow/route.tcl
+FINAL_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
+VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(SETUP) $(SDC) flow/corners.tcl flow/views.tcl
+
+# stream-out: the cells' own layouts under the routed DEF, the SRAMs left as
+# their LEF abstracts
+KLAYOUT ?= klayout
+PYTHON ?= python3
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # a stage reruns when the content of its inputs changes, never on dates alone
 define inputs_hash
@@ -40,7 +53,7 @@ define check
 	  if [ $$status -ne 0 ]; then echo "$(1) failed"; exit 1; fi
 endef
 
-.PHONY: all synth floorplan place ci-place check-floorplan check-place clean FORCE
+.PHONY: all synth floorplan place cts route finish views picture ci-place check-floorplan check-floorplan-db check-place clean FORCE
 .NOTPARALLEL:
 .DELETE_ON_ERROR:
 
@@ -49,6 +62,11 @@ all: place
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_final.gds
+views: $(BUILD_DIR)/views/$(DESIGN).lef
+picture: $(BUILD_DIR)/reports/layout.png
 
 $(BUILD_DIR)/synth.inputs: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
@@ -69,9 +87,54 @@ $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/2_floorplan.odb FORCE
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.inputs
 	$(call run,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
+$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/3_place.odb FORCE
+	$(call inputs_hash,$(CTS_INPUTS))
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.inputs
+	$(call run,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+
+$(BUILD_DIR)/route.inputs: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call inputs_hash,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.inputs
+	$(call run,route,$(OPENROAD) -no_init -exit flow/route.tcl)
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_route.odb FORCE
+	$(call inputs_hash,$(FINAL_INPUTS))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.inputs
+	$(call run,final,$(OPENROAD) -no_init -exit flow/final.tcl)
+
+# The technology file finds its LEFs relative to the DEF's folder, so it is
+# written there. From elsewhere the signal vias are lost with a warning only.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(call run,klayout_tech,$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR))
+	$(call run,gds,env GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
+
+$(BUILD_DIR)/views.inputs: $(BUILD_DIR)/6_final.odb FORCE
+	$(call inputs_hash,$(VIEWS_INPUTS))
+
+# one corner a session, so that each Liberty view holds its own corner alone
+$(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views.inputs $(BUILD_DIR)/6_final.gds
+	$(call run,views_func,env VIEW_STEP=func $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run,views_shift,env VIEW_STEP=shift $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run,views_ss,env VIEW_STEP=ss $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run,views_ff,env VIEW_STEP=ff $(OPENROAD) -no_init -exit flow/views.tcl)
+
+$(BUILD_DIR)/reports/layout.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	$(call run,picture,env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl)
+
 # floorplan targets, and the legality and constraint checks of CI in each mode
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(call check,check_floorplan_start,CHECK_PART=start $(OPENROAD) -no_init -exit flow/check_floorplan.tcl)
+	$(call check,check_floorplan_placed,CHECK_PART=placed $(OPENROAD) -no_init -exit flow/check_floorplan.tcl)
+
+# the same floorplan check on the placed database as it stands, without rebuilding it
+check-floorplan-db:
 	$(call check,check_floorplan_placed,CHECK_PART=placed $(OPENROAD) -no_init -exit flow/check_floorplan.tcl)
 
 check-place: $(BUILD_DIR)/3_place.odb
@@ -108,3 +171,12 @@ ci:
 	test $$failed -eq 0
 
 -include scripts/checks.mk
+
+# the whole sign-off: every stage to GDS and the hand-off views, the sign-off
+# command, then the project's own checks on the final layout
+.PHONY: signoff
+signoff: finish views picture
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

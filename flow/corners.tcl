@@ -22,8 +22,7 @@ proc read_corners {corners} {
 proc report_corners {stage} {
   global build_dir
   set report [open $build_dir/reports/${stage}_timing.txt w]
-  foreach corner [sta::get_scenes] {
-    set name [$corner name]
+  foreach name [sta::get_scenes] {
     foreach {check side} {setup max hold min} {
       puts $report [format "%-3s %-5s worst slack %7.1f ps, total negative slack %9.1f ps" $name $check \
         [sta::worst_slack -scene $name -$side] [sta::total_negative_slack -scene $name -$side]]

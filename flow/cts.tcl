@@ -30,23 +30,19 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
-# ungated leaf nets of the register tree
-set leaf_nets {}
+# nets of the register tree above no clock gate, the trunk aside
+set tree_nets {}
 set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue]} {
   set queue [lassign $queue net]
-  set clocks_register 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[string match ICG* [$master getName]]} continue
-    if {[$master isSequential]} {
-      set clocks_register 1
-    } else {
-      lappend queue [[[$iterm getInst] findITerm Y] getNet]
-    }
+    if {[string match ICG* [$master getName]] || [$master isSequential]} continue
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    lappend queue $output
+    lappend tree_nets $output
   }
-  if {$clocks_register} { lappend leaf_nets $net }
 }
 
 proc mean_arrival {pins} {
@@ -70,10 +66,12 @@ proc lane_clock_pins {macro} {
   return $pins
 }
 
-# Each SRAM clock pin goes onto the nearest ungated leaf net whose arrival
-# best matches its lane flops. Left on the tree builder's own macro tree, the
-# SRAMs were clocked about 150 ps ahead of those flops.
+# Each SRAM clock pin gets a buffer of its own, fed from the net of the tree
+# above the clock gates that brings it nearest its lane flops. The pin takes
+# 25 fF, which on a leaf net would slow every flop there. Left to the tree
+# builder, the SRAMs were clocked about 150 ps ahead of those flops.
 set report [open $build_dir/reports/cts_sram_clocks.txt w]
+set index 0
 foreach iterm $sram_clock_pins {
   set name [[$iterm getInst] getName]
   set pin [get_pins $name/clk]
@@ -81,25 +79,40 @@ foreach iterm $sram_clock_pins {
   set target [mean_arrival $lane]
   set x [[$iterm getBBox] xCenter]
   set y [[$iterm getBBox] yCenter]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] sram_clock_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block sram_clock_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  set input [$buffer findITerm A]
+  incr index
+
   set nearest {}
-  foreach net $leaf_nets {
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    set lead [expr {$target - [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]}]
+    if {$lead < 15 || $lead > 80} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
     lappend nearest [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
   }
   set best {}
   foreach candidate [lrange [lsort -integer -index 0 $nearest] 0 5] {
     set net [lindex $candidate 1]
-    $iterm connect $net
+    $input connect $net
     estimate_parasitics -placement
     set offset [expr {[get_property $pin arrival_max_rise] - $target}]
     if {![llength $best] || abs($offset) < abs([lindex $best 0])} { set best [list $offset $net] }
-    $iterm disconnect
+    $input disconnect
   }
-  $iterm connect [lindex $best 1]
-  puts $report [format "%-34s on %-22s %4d lane flops at %6.1f ps, SRAM %+6.1f ps" $name \
+  $input connect [lindex $best 1]
+  puts $report [format "%-34s from %-24s %4d lane flops at %6.1f ps, SRAM %+6.1f ps" $name \
     [[lindex $best 1] getName] [llength $lane] $target [lindex $best 0]]
 }
 close $report
+detailed_placement
 estimate_parasitics -placement
 
 # port budgets from the built tree, then repair
@@ -114,8 +127,11 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+write_stage 4_cts
+
 estimate_parasitics -placement
 report_corners cts
-report_clock_skew -digits 1 > $build_dir/reports/cts_skew.txt
-report_clock_latency -digits 1 >> $build_dir/reports/cts_skew.txt
-write_stage 4_cts
+sta::redirect_file_begin $build_dir/reports/cts_skew.txt
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+sta::redirect_file_end

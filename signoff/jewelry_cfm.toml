@@ -2,10 +2,13 @@ include = "signoff/jewelry_cfm.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/jewelry_cfm"
+
 [files]
-synth = "build/jewelry_cfm/1_synth.v"
-odb = "build/jewelry_cfm/6_final.odb"
-gds = "build/jewelry_cfm/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -61,9 +64,28 @@ module = "cfm_correlator_lane"
 text = ["power_total[22] ? '1"]
 reason = "R0 sums at most 15 rounded powers of at most 64,993, so it stays below 974,896 and never reaches the 22-bit clamp (Jewelry-CFM specification, Accumulator bound)"
 
+[[allow]]
+what = "unread_input"
+names = ["in_data[48]", "in_data[49]", "in_data[50]", "in_data[51]", "in_data[52]", "in_data[53]", "in_data[54]", "in_data[55]", "in_data[60]", "in_data[61]"]
+reason = "no beat kind defines these bits: a sample beat ignores bits 61:48, and a configuration write uses only bits 59:56 and 31:0 (Jewelry-CFM interface, Input beats)"
+
 [[fault]]
 name = "floorplan_utilization"
-build = "mkdir -p build/fault && sed 's/core_utilization 0.52/core_utilization 0.60/' flow/settings.tcl > build/fault/settings.tcl"
-command = "CHECK_SETTINGS=build/fault/settings.tcl make check-floorplan"
+build = "sed -i 's/^set core_utilization 0.52$/set core_utilization 0.60/' flow/settings.tcl"
+command = "make check-floorplan-db"
 says = "FAIL settings utilization"
 needs = ["build/jewelry_cfm/3_place.odb"]
+
+[[fault]]
+name = "slvt_share"
+build = "scripts/plant_fault.sh vt build/jewelry_cfm/6_final.odb build/jewelry_cfm/6_final.odb"
+command = "make check-vt"
+says = "FAIL vt/slvt"
+needs = ["build/jewelry_cfm/6_final.odb"]
+
+[[fault]]
+name = "outline"
+build = "scripts/plant_fault.sh outline build/jewelry_cfm/6_final.odb build/jewelry_cfm/6_final.odb"
+command = "make check-outline"
+says = "FAIL outline/die"
+needs = ["build/jewelry_cfm/6_final.odb"]
