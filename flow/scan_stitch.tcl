@@ -76,6 +76,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
+  } elseif {$tie_net ne "NULL"} {
+    # the tie still drives other constants, and a netlist writer would merge
+    # a net that keeps the port's name with the port itself
+    $tie_net rename "scan_out_tie_$chain"
   }
   puts $report "chain $chain: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
 }
