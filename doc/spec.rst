@@ -310,7 +310,7 @@ LAG_ENTRIES is 20 (10 slots). The design stays below 50,000 cells as placed at t
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``6ff3c31`` with LAG_ENTRIES = 20. The frozen netlist has 46,319 cells after synthesis, and the outline derived from it is fixed at a die of 217.566 x 122.580 um and a core of 213.246 x 118.260 um, with the pin order of ``constraints/pin_order.txt``. The floorplan check holds the layout to this outline and order. A later RTL change needs a reason from a report, a review or a failing test, and must keep the outline and the pin order.
+The RTL was frozen at commit ``6ff3c31`` with LAG_ENTRIES = 20. The frozen netlist has 46,319 cells after synthesis (46,313 standard cells and the six SRAMs), and the outline derived from it is fixed at a die of 217.566 x 122.580 um and a core of 213.246 x 118.260 um, with the pin order of ``constraints/pin_order.txt``. The outline check holds the final layout to this outline, and the floorplan check holds the pins to this order. A later RTL change needs a reason from a report, a review or a failing test, and must keep the outline and the pin order.
 
 Verification
 ------------

@@ -46,5 +46,25 @@ Each row is one run of the flow. Slack figures are at the slow corner (SS, 0.63 
      - not run
      - 45,179
      - 6,091 (after scan), 53.2% utilization
+   * - ``place2``
+     - ``03ba664`` (scan outputs gated)
+     - placement
+     - +12.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 45,182
+     - 53.2% utilization
+   * - ``full1``
+     - ``88a1f65`` flow on the RTL of ``6ff3c31``
+     - GDS and whole sign-off
+     - +31.9 (SS, extracted)
+     - 0
+     - -8.8 (SS), -8.5 (FF)
+     - 0
+     - 1 router marker, 0 DRC outside stock rules
+     - 52,488
+     - 7,070, 56.3% utilization
 
-The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs) and ``place1.rst`` (the placed design, worst path of each unit).
+The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) and ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off). ``place2`` only gated the scan outputs, and ``full1`` was built on it.
