@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 # spread between the gated branches, and the dummy inverter of a second
 # corner stops the tree builder (CTS-0118).
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -dont_use_dummy_load
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
@@ -120,7 +120,7 @@ set ::clock_tree_built 1
 read_sdc constraints/${design}_build.sdc
 estimate_parasitics -placement
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin 5 -verbose
 
 detailed_placement
 optimize_mirroring

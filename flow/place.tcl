@@ -13,14 +13,6 @@ global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
 
-# one tie cell near each group of constant pins, since a single tie across
-# the die breaks the slew limit
-foreach tie_pin $tie_cells {
-  set tie_cell [lindex [split $tie_pin /] 0]
-  set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
-  repair_tie_fanout -separation $tie_separation $tie_library/$tie_pin
-}
-
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports

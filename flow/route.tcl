@@ -26,7 +26,7 @@ report_corners groute
 # repair against global-route parasitics, then the moved nets routed again
 repair_design
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin 5 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
