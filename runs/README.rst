@@ -66,5 +66,25 @@ Each row is one run of the flow. Slack figures are at the slow corner (SS, 0.63 
      - 1 router marker, 0 DRC outside stock rules
      - 52,488
      - 7,070, 56.3% utilization
+   * - ``fix2``
+     - ``3755bbe``
+     - global route (stopped by the guard)
+     - -28.0 after repair
+     - -2,334
+     - +7.6 (FF)
+     - 0
+     - not run
+     - not read
+     - not read
+   * - ``fix3``
+     - ``3755bbe`` with 5 ps hold margin
+     - global route (stopped by the guard)
+     - -30.0 after repair
+     - -967
+     - -3.6 (FF)
+     - 0
+     - not run
+     - not read
+     - not read
 
-The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) and ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off). ``place2`` only gated the scan outputs, and ``full1`` was built on it.
+The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) and ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing). ``place2`` only gated the scan outputs, and ``full1`` was built on it.

@@ -37,4 +37,8 @@ Every one of the worst paths starts at ``scan_en`` and ends at a scan-enable pin
 
 The flow's own constraints leave ``scan_en`` free so that shift paths get hold repair, and so they time ``scan_en`` to every SE pin at the functional period with a 235 ps input budget. Sign-off never times that path at 941 ps, because the functional mode holds ``scan_en`` at 0 and the shift mode runs at 10 ns. The extra hold buffers of the larger margin lengthened the scan-enable tree enough to push this path past the guard. The next run must give the flow a budget for ``scan_en`` that matches the shift mode (or judge the guard with the functional constraints) before the hold margin is raised again.
 
-For this reason the hold margin went back to 5 ps (run ``fix3``), and the other three fixes stay.
+Run ``fix3`` put the hold margin back to 5 ps and kept the other three fixes. It inserted 5,479 hold buffers at the clock tree and stopped at the same guard::
+
+    Error: route.tcl, 42 global route leaves -30.0 ps of setup and -3.6 ps of hold slack
+
+Before repair its global route read -145.1 ps (TNS -104,901), again on paths from ``scan_en``. The hold margin is therefore not the cause, and which of the other three changes lengthened the scan-enable paths was not isolated. The flow went back to the settings that completed ``full1`` (keeping the tie-net rename, which changes only a net name), so that ``make signoff`` reproduces a layout that reaches the end. The four fixes wait for a budget on ``scan_en`` in the flow's own constraints.
