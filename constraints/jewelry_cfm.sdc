@@ -6,12 +6,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# scan_en selects the mode: 0 for functional operation, 1 for scan shift.
-# The build constraints leave it free, so that the flow buffers its tree and
-# times the shift paths at the functional period.
-if {$scan_enable ne "free"} {
-  set_case_analysis $scan_enable [get_ports scan_en]
-}
+# scan_en selects the mode: 0 for functional operation, 1 for scan shift
+set_case_analysis $scan_enable [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay

@@ -84,7 +84,7 @@ if {$part eq "start"} {
     foreach name {u_compound_bank0 u_lag_bank0_pixel0 u_lag_bank1_pixel0 u_lag_bank0_pixel1 u_lag_bank1_pixel1} {
       result "$name flush south" [expr {[[dict get $box $name] yMin] == [$core yMin]}] [[dict get $box $name] yMin]
     }
-    result "compound banks stacked" [expr {[[dict get $box u_compound_bank1] yMin] == [[dict get $box u_compound_bank0] yMax]}]
+    result "compound banks stacked" [expr {[[dict get $box u_compound_bank1] yMin] == [[dict get $box u_compound_bank0] yMax] + round($compound_stack_gap * $dbu)}]
     result "compound column flush west" [expr {[[dict get $box u_compound_bank0] xMin] == [$core xMin] \
       && [[dict get $box u_compound_bank1] xMin] == [$core xMin]}]
     result "lane tile 1 flush east" [expr {[[dict get $box u_lag_bank1_pixel1] xMax] == [$core xMax]}]

@@ -3,7 +3,7 @@ source flow/corners.tcl
 
 read_db $build_dir/3_place.odb
 read_corners {ss ff}
-read_sdc constraints/${design}_build.sdc
+read_sdc constraints/${design}_func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -23,10 +23,70 @@ foreach inst [$block getInsts] {
 # spread between the gated branches, and the dummy inverter of a second
 # corner stops the tree builder (CTS-0118).
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -dont_use_dummy_load
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# The tree builder leaves some leaf nets spread over 50 um, whose far clock
+# pins then break the sign-off slew limit. Each such net is split in two
+# along its longer side. A copy of its buffer, on the same parent net and
+# placed at the centre of the far half, takes that half, so that the branch
+# keeps its depth. One pass only: the parent net grows with every copy.
+set slow_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_leaf_slew} {
+    dict set slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+  }
+}
+set split_count 0
+foreach net [dict keys $slow_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} { lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]] }
+  }
+  if {[llength $sinks] < 2} continue
+  set x_order [lsort -integer -index 1 $sinks]
+  set y_order [lsort -integer -index 2 $sinks]
+  set width [expr {[lindex $x_order end 1] - [lindex $x_order 0 1]}]
+  set height [expr {[lindex $y_order end 2] - [lindex $y_order 0 2]}]
+  set order [expr {$width >= $height ? $x_order : $y_order}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set half [expr {[llength $order] / 2}]
+  set low [lrange $order 0 [expr {$half - 1}]]
+  set high [lrange $order $half end]
+  if {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position)} {
+    set far $low
+  } else {
+    set far $high
+  }
+
+  set buffer [$driver getInst]
+  set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_$split_count]
+  set copy_net [odb::dbNet_create $block clock_split_net_$split_count]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set x 0
+  set y 0
+  foreach sink $far {
+    lassign $sink iterm sink_x sink_y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr split_count
+}
+puts "clock leaf split: $split_count nets over $clock_leaf_slew ps"
 detailed_placement
 estimate_parasitics -placement
 
@@ -117,10 +177,11 @@ estimate_parasitics -placement
 
 # port budgets from the built tree, then repair
 set ::clock_tree_built 1
-read_sdc constraints/${design}_build.sdc
+read_sdc constraints/${design}_func.sdc
+add_port_hold_margin
 estimate_parasitics -placement
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 detailed_placement
 optimize_mirroring

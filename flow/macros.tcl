@@ -30,7 +30,7 @@ set halo_y [lindex $macro_halo 1]
 # compound banks in a column at the west edge, pins east
 set compound_x $core_lx
 set compound_y(0) $core_ly
-set compound_y(1) [expr {$core_ly + $compound_height}]
+set compound_y(1) [expr {$core_ly + $compound_height + $compound_stack_gap}]
 
 # two lane tiles, each a pair of lag banks whose pins face a channel, the
 # second flush with the east edge

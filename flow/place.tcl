@@ -2,7 +2,7 @@ source flow/setup.tcl
 
 read_db $build_dir/2_floorplan.odb
 read_libraries ss
-read_sdc constraints/${design}_build.sdc
+read_sdc constraints/${design}_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
@@ -13,10 +13,22 @@ global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
 
+# one tie cell near each group of constant pins, since a single tie across
+# the die breaks the slew limit
+foreach tie_pin $tie_cells {
+  set tie_cell [lindex [split $tie_pin /] 0]
+  set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+  repair_tie_fanout -separation $tie_separation $tie_library/$tie_pin
+}
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
+
+# scan_en is freed for electrical repair alone, so that its tree is buffered
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # setup repair at the slow corner, mainly the reset crossing to the north pins
 repair_timing -setup

@@ -4,7 +4,8 @@ source flow/corners.tcl
 read_db $build_dir/4_cts.odb
 read_corners {ss ff}
 set ::clock_tree_built 1
-read_sdc constraints/${design}_build.sdc
+read_sdc constraints/${design}_func.sdc
+add_port_hold_margin
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -24,9 +25,12 @@ estimate_parasitics -global_routing
 report_corners groute
 
 # repair against global-route parasitics, then the moved nets routed again
+# scan_en is freed for electrical repair alone, so that its tree is buffered
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $route_hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt

@@ -16,6 +16,7 @@ set lag_channel_width 30.24
 set compound_gap_share 0.4
 set macro_halo {2.16 1.08}
 set macro_orientations {R0 MY}
+set compound_stack_gap 0.048
 set tap_distance 25
 set pin_layer M5
 set pin_order_file constraints/pin_order.txt
@@ -31,6 +32,14 @@ set supply_pin_layer M9
 set place_density 0.62
 set scan_chains 8
 set scan_out_gate_master AND2x2_ASAP7_75t_L
+set tie_cells {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
+set tie_separation 1.0
+
+# clock tree and hold repair
+set clock_leaf_slew 55
+set hold_margin 5
+set route_hold_margin 10
+set port_hold_margin 10
 
 # routing layers
 set signal_layers {M2 M7}

@@ -39,3 +39,12 @@ proc write_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
 }
+
+# Input hold paths are repaired with more margin than the others, because
+# the routed clock arrivals at their flops came out up to 15 ps later than
+# estimated.
+proc add_port_hold_margin {} {
+  global port_hold_margin
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_margin}] \
+    [get_ports {in_* out_ready rst_n scan_in[*]}]
+}
