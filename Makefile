@@ -174,9 +174,12 @@ ci:
 
 # the whole sign-off: every stage to GDS and the hand-off views, the sign-off
 # command, then the project's own checks on the final layout
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: finish views picture
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
