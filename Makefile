@@ -19,7 +19,8 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SETUP) flow/floorplan.tcl flow/macr
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SETUP) $(SDC) flow/corners.tcl flow/cts.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SETUP) $(SDC) flow/corners.tcl flow/route.tcl
-FINAL_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC) flow/corners.tcl flow/eco.tcl
+FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(SETUP) $(SDC) flow/corners.tcl flow/views.tcl
 
 # stream-out: the cells' own layouts under the routed DEF, the SRAMs left as
@@ -53,7 +54,7 @@ define check
 	  if [ $$status -ne 0 ]; then echo "$(1) failed"; exit 1; fi
 endef
 
-.PHONY: all synth floorplan place cts route finish views picture ci-place check-floorplan check-floorplan-db check-place clean FORCE
+.PHONY: all synth floorplan place cts route eco finish views picture ci-place check-floorplan check-floorplan-db check-place clean FORCE
 .NOTPARALLEL:
 .DELETE_ON_ERROR:
 
@@ -64,6 +65,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 views: $(BUILD_DIR)/views/$(DESIGN).lef
 picture: $(BUILD_DIR)/reports/layout.png
@@ -99,7 +101,14 @@ $(BUILD_DIR)/route.inputs: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.inputs
 	$(call run,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_route.odb FORCE
+# hold repaired again on the routed wires, only the touched nets routed again
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_route.odb FORCE
+	$(call inputs_hash,$(ECO_INPUTS))
+
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.inputs
+	$(call run,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_eco.odb FORCE
 	$(call inputs_hash,$(FINAL_INPUTS))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.inputs

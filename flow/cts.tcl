@@ -90,6 +90,80 @@ puts "clock leaf split: $split_count nets over $clock_leaf_slew ps"
 detailed_placement
 estimate_parasitics -placement
 
+# Leaf nets far from the mean arrival are moved toward it. A leaf well
+# behind it is driven one level higher up, from its parent buffer's input.
+# A second pass of this slowed the grandparent nets and made things worse.
+proc leaf_arrivals {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[[sta::sta_to_db_pin $pin] getNet] eq "NULL"} continue
+    dict lappend leaves [sta::sta_to_db_net [get_nets -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  set means [dict create]
+  set total 0.0
+  set count 0
+  dict for {net arrivals} $leaves {
+    dict set means $net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set total [expr {$total + [tcl::mathop::+ {*}$arrivals]}]
+    incr count [llength $arrivals]
+  }
+  return [list [expr {$total / $count}] $means]
+}
+
+proc buffer_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return NULL }
+  return [$driver getInst]
+}
+
+lassign [leaf_arrivals] mean_arrival leaf_means
+set raised 0
+dict for {net leaf_mean} $leaf_means {
+  if {$leaf_mean < $mean_arrival + $clock_late_limit} continue
+  set leaf_buffer [buffer_driver $net]
+  if {$leaf_buffer eq "NULL"} continue
+  set parent_buffer [buffer_driver [[$leaf_buffer findITerm A] getNet]]
+  if {$parent_buffer eq "NULL"} continue
+  set input [$leaf_buffer findITerm A]
+  $input disconnect
+  $input connect [[$parent_buffer findITerm A] getNet]
+  incr raised
+}
+puts [format "clock late leaves: %d raised one level, mean %.1f ps" $raised $mean_arrival]
+estimate_parasitics -placement
+
+# An early leaf gets buffers ahead of its leaf buffer, one a round, each
+# round measured again, until it is within reach of the mean arrival of the
+# tree as built. The leaf buffer itself still drives the leaf, so its slew
+# is kept. Buffers set by a computed count came out too slow or too fast.
+lassign [leaf_arrivals] target_arrival leaf_means
+set delay_count 0
+for {set round 0} {$round < $clock_delay_rounds} {incr round} {
+  set delayed 0
+  dict for {net leaf_mean} $leaf_means {
+    if {$leaf_mean > $target_arrival - $clock_early_limit} continue
+    set leaf_buffer [buffer_driver $net]
+    if {$leaf_buffer eq "NULL"} continue
+    set input [$leaf_buffer findITerm A]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_delay_$delay_count]
+    set delay_net [odb::dbNet_create $block clock_delay_net_$delay_count]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    [$delay findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    $delay setLocation {*}[$leaf_buffer getLocation]
+    $delay setPlacementStatus PLACED
+    incr delay_count
+    incr delayed
+  }
+  puts [format "clock early leaves, round %d: %d delayed toward %.1f ps" $round $delayed $target_arrival]
+  if {$delayed == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [leaf_arrivals] mean_arrival leaf_means
+}
+
 # nets of the register tree above no clock gate, the trunk aside
 set tree_nets {}
 set queue [list [[$block findBTerm clk] getNet]]

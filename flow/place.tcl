@@ -21,12 +21,12 @@ foreach tie_pin $tie_cells {
   repair_tie_fanout -separation $tie_separation $tie_library/$tie_pin
 }
 
-# port buffers and electrical repair
+# Port buffers and electrical repair are made with scan_en freed, so that
+# its tree is buffered and the scan outputs, constant while it is held at
+# 0, get their port buffers too.
 estimate_parasitics -placement
-buffer_ports
-
-# scan_en is freed for electrical repair alone, so that its tree is buffered
 unset_case_analysis [get_ports scan_en]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

@@ -37,9 +37,14 @@ set tie_separation 1.0
 
 # clock tree and hold repair
 set clock_leaf_slew 55
+set clock_late_limit 20
+set clock_early_limit 8
+set clock_delay_rounds 4
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set hold_margin 5
 set route_hold_margin 10
 set port_hold_margin 10
+set eco_hold_margin 5
 
 # routing layers
 set signal_layers {M2 M7}

@@ -69,6 +69,11 @@ what = "unread_input"
 names = ["in_data[48]", "in_data[49]", "in_data[50]", "in_data[51]", "in_data[52]", "in_data[53]", "in_data[54]", "in_data[55]", "in_data[60]", "in_data[61]"]
 reason = "no beat kind defines these bits: a sample beat ignores bits 61:48, and a configuration write uses only bits 59:56 and 31:0 (Jewelry-CFM interface, Input beats)"
 
+[[allow]]
+what = "constant_output"
+names = ["out_data[143]"]
+reason = "the beat kind in out_data[143:142] is 0 for a result and 1 for a status, so bit 143 is always 0 (Jewelry-CFM interface, Output beats)"
+
 [[fault]]
 name = "floorplan_utilization"
 build = "sed -i 's/^set core_utilization 0.52$/set core_utilization 0.60/' flow/settings.tcl"
