@@ -20,7 +20,8 @@ read_spef -corner ss $build_dir/5_route.spef
 read_spef -corner ff $build_dir/5_route.spef
 report_corners eco_before
 
-# connections before the repair, to find the nets that it touches
+# connections, masters and places before the repair, to find the nets that
+# it touches
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -33,47 +34,52 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set pins_before [$net getName] [net_pins $net]
 }
-
-# cells in place are locked, so that the legaliser moves only new buffers
-set locked {}
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Setup first, since hold repair keeps the setup slack that it finds. The
+# routed slack came out a few ps below the global-route estimate on paths
+# into port registers.
+set setup_margin 3
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# wires of every net whose pins changed go, and those nets are routed again
+# wires of every net whose pins changed, or whose cells were resized or
+# moved, go, and those nets are routed again
 set rerouted [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && \
+      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted $net 1 }
+  }
+}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+  dict set rerouted $net 1
+}
+foreach net [dict keys $rerouted] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  dict set rerouted $net 1
 }
 puts "eco: [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 global_connect
 check_placement -verbose
 
-# The detailed router routes every net that has guides, so only the nets
-# routed again keep theirs.
-foreach net [$block getNets] {
-  if {![dict exists $rerouted $net]} {
-    $net clearGuides
-  }
-}
+# Every net keeps its guides, so that the router can move the wires of
+# untouched nets out of the way of the new cells. With the guides of those
+# nets cleared, their wires were fixed and about 250 violations stayed.
 detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 write_stage 5_eco
 

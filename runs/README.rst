@@ -87,4 +87,15 @@ Each row is one run of the flow. Slack figures are at the slow corner (SS, 0.63 
      - not read
      - not read
 
-The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) and ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing). ``place2`` only gated the scan outputs, and ``full1`` was built on it.
+   * - ``full2``
+     - ``279224b`` on the RTL of ``6ff3c31``
+     - GDS and whole sign-off, from a clean clone
+     - +14.5 (SS, extracted)
+     - 0
+     - +16.7 (SS), -3.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC outside stock rules
+     - 54,650
+     - 7,278, 57.1% utilization
+
+The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) and ``full2.rst`` (the second whole sign-off, the first from a clean clone). ``place2`` only gated the scan outputs, and ``full1`` was built on it.
