@@ -98,4 +98,15 @@ Each row is one run of the flow. Slack figures are at the slow corner (SS, 0.63 
      - 54,650
      - 7,278, 57.1% utilization
 
-The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) and ``full2.rst`` (the second whole sign-off, the first from a clean clone). ``place2`` only gated the scan outputs, and ``full1`` was built on it.
+   * - ``full3``
+     - ``87964f8``, post-route stage of ``fbb2dc7``
+     - post-route setup and hold repair (sign-off not yet read)
+     - -2.8 (SS, routed, before the post-route stage)
+     - -2.8
+     - -0.2 (SS), -4.2 (FF), before the post-route stage
+     - 0
+     - 0 router markers after the post-route stage
+     - not read
+     - not read
+
+The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) ``full2.rst`` (the second whole sign-off, the first from a clean clone) and ``full3.rst`` (the balanced clock tree and the post-route stage). ``place2`` only gated the scan outputs, and ``full1`` was built on it.
