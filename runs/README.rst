@@ -100,13 +100,13 @@ Each row is one run of the flow. Slack figures are at the slow corner (SS, 0.63 
 
    * - ``full3``
      - ``87964f8``, post-route stage of ``fbb2dc7``
-     - post-route setup and hold repair (sign-off not yet read)
-     - -2.8 (SS, routed, before the post-route stage)
-     - -2.8
-     - -0.2 (SS), -4.2 (FF), before the post-route stage
+     - GDS and whole sign-off
+     - +3.8 (SS, extracted)
      - 0
-     - 0 router markers after the post-route stage
+     - +18.4 (SS), -3.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC outside stock rules
      - not read
-     - not read
+     - 7,262
 
 The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) ``full2.rst`` (the second whole sign-off, the first from a clean clone) and ``full3.rst`` (the balanced clock tree and the post-route stage). ``place2`` only gated the scan outputs, and ``full1`` was built on it.

@@ -29,4 +29,10 @@ Post-route stage
 The first version of the stage repaired hold alone (61 endpoints, 19 buffers, 116 nets routed again) and kept global-route guides only on the nets that it routed again. The detailed router then held at 247 to 265 violations for 11 iterations, and the run was stopped. The wires of the nets without guides are fixed for the router, so it could not move them away from the new buffers.
 
 The second version (commit ``fbb2dc7``) repairs setup first with 3 ps of margin (one cell changed to a faster flavour), then hold (19 buffers), routes 278 nets again, and leaves every net its guides. Its detailed routing took 13 minutes for the first iteration, which read 420 violations, and went on at about 5 minutes an iteration (245 after the second).
-It reached 0 violations in its fifth iteration, after about 70 minutes in all. Fill, the hand-off views, the whole sign-off and the project's own checks on this layout were still to run when this record was written, so ``full2`` remains the latest whole sign-off and the source of the README's figures.
+It reached 0 violations in its fifth iteration, after about 70 minutes in all, and ``make signoff`` went on to the end::
+
+    SIGNOFF FAIL jewelry_cfm (not signed off): 26 passed; failed: electrical; open: slack
+    fail slew/func/SS: 31 pins over; worst _68561_/A 0.3425 ns (at most 0.32)
+    fail hold/func/FF: -0.003543 ns (at least 0), u_compound_bank0.held_data_q[3]$_DFF_P_/QN to u_compound_bank0.u_sram.u_macro/wd_in[3]; 2 of 13704 endpoints miss
+
+Setup is +3.8 ps at SS. Structure, routing, clocks and the port buffers of the scan outputs now pass. Hold misses on two SRAM data inputs, which the post-route stage did not repair, and 31 pins at SS exceed the Liberty slew limit by up to 22 ps, on nets that the post-route stage changed without electrical repair. Both are in ``signoff/pending``, and the next step is ``repair_design`` in the post-route stage and a look at why hold repair passed over the SRAM inputs. The own checks passed except the clock skew (57.3 ps at SS). This run wrote ``runs/signoff.csv``.
