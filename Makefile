@@ -101,12 +101,16 @@ $(BUILD_DIR)/route.inputs: $(BUILD_DIR)/4_cts.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.inputs
 	$(call run,route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-# hold repaired again on the routed wires, only the touched nets routed again
+# slew, setup and hold repaired on the routed wires, only the touched nets
+# routed again, in rounds: a later round with nothing left passes its input on
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_route.odb FORCE
 	$(call inputs_hash,$(ECO_INPUTS))
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.inputs
-	$(call run,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run,eco_1,env ECO_ROUND=1 $(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run,eco_2,env ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run,eco_3,env ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco.tcl)
+	cp $(BUILD_DIR)/5_eco_3.odb $@
 
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_eco.odb FORCE
 	$(call inputs_hash,$(FINAL_INPUTS))

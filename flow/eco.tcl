@@ -1,7 +1,19 @@
 source flow/setup.tcl
 source flow/corners.tcl
 
-read_db $build_dir/5_route.odb
+# The post-route stage runs in rounds, each an OpenROAD session of its own:
+# round 1 starts from the routed database, each later round from the one
+# before it. A round repairs on the extracted wires of its input and routes
+# the touched nets again. Repair works on estimates for the nets that it
+# touches, and a net whose trial change is undone keeps the estimate: in
+# one run a flop output to an SRAM data input read 17 fF in place of the
+# extracted 11 fF, so the repair passed a path that stayed 3.5 ps short of
+# hold. The next round sees the real wires again.
+set round $::env(ECO_ROUND)
+set input [expr {$round == 1 ? "5_route" : "5_eco_[expr {$round - 1}]"}]
+set output 5_eco_$round
+
+read_db $build_dir/$input.odb
 read_corners {ss ff}
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
@@ -11,14 +23,36 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Hold was repaired on global-route parasitics, and the routed clock arrivals
-# moved some short paths by a few ps, so hold is repaired again on the routed
-# wires. The parasitics are read from the routing stage's SPEF. Extraction in
-# this session would rewrite the wires, and the router would then find
+# The parasitics are read from the SPEF of the input. Extraction in this
+# session would rewrite the wires, and the router would then find
 # violations all over the die.
-read_spef -corner ss $build_dir/5_route.spef
-read_spef -corner ff $build_dir/5_route.spef
-report_corners eco_before
+read_spef -corner ss $build_dir/$input.spef
+read_spef -corner ff $build_dir/$input.spef
+report_corners eco${round}_before
+
+# misses on the extracted wires: setup, hold, and slew, capacitance and
+# fanout with scan_en free as well, since the shift mode drives it
+proc electrical_misses {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set electrical [electrical_misses]
+puts [format "eco round %d input: setup %.1f ps, hold %.1f ps, %d electrical misses" \
+  $round $setup_slack $hold_slack $electrical]
+
+# A later round with nothing to repair passes its input on unchanged.
+if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  puts "eco round $round: nothing to repair"
+  file copy -force $build_dir/$input.odb $build_dir/$output.odb
+  file copy -force $build_dir/$input.spef $build_dir/$output.spef
+  report_corners eco$round
+  exit
+}
 
 # connections, masters and places before the repair, to find the nets that
 # it touches
@@ -39,11 +73,18 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Setup first, since hold repair keeps the setup slack that it finds. The
-# routed slack came out a few ps below the global-route estimate on paths
-# into port registers.
+# Slew, capacitance and fanout first, then setup, then hold, since each
+# repair keeps the slack that the one before left. A high-fanout net from
+# placement read 0.343 ns of slew at SS on its routed wires against the
+# 0.32 ns limit. scan_en is freed for the electrical repair alone, as in the
+# routing stage. The routed slack came out a few ps below the global-route
+# estimate on paths into port registers.
 set setup_margin 3
+set electrical_margin 5
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement
@@ -72,21 +113,23 @@ foreach net [dict keys $rerouted] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+puts "eco round $round: [dict size $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco${round}_congestion.rpt
 global_connect
 check_placement -verbose
 
 # Every net keeps its guides, so that the router can move the wires of
 # untouched nets out of the way of the new cells. With the guides of those
 # nets cleared, their wires were fixed and about 250 violations stayed.
-detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-write_stage 5_eco
+detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco${round}_drc.rpt -verbose 1
+write_stage $output
 
 # timing on the routed wires, after the database is written
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
-read_spef -corner ss $build_dir/5_eco.spef
-read_spef -corner ff $build_dir/5_eco.spef
-report_corners eco
+write_spef $build_dir/$output.spef
+read_spef -corner ss $build_dir/$output.spef
+read_spef -corner ff $build_dir/$output.spef
+report_corners eco$round
+puts [format "eco round %d output: setup %.1f ps, hold %.1f ps, %d electrical misses" \
+  $round [sta::worst_slack -max] [sta::worst_slack -min] [electrical_misses]]
