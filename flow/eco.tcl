@@ -30,12 +30,13 @@ read_spef -corner ss $build_dir/$input.spef
 read_spef -corner ff $build_dir/$input.spef
 report_corners eco${round}_before
 
-# misses on the extracted wires: setup, hold, and slew, capacitance and
-# fanout with scan_en free as well, since the shift mode drives it
+# misses on the extracted wires: setup, hold, and slew and capacitance with
+# scan_en free as well, since the shift mode drives it. Neither the kit's
+# Liberty nor the constraints set a fanout limit (and OpenSTA's fanout
+# count crashes without one).
 proc electrical_misses {} {
   unset_case_analysis [get_ports scan_en]
-  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count]}]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set_case_analysis 0 [get_ports scan_en]
   return $count
 }
