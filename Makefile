@@ -110,7 +110,8 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.inputs
 	$(call run,eco_1,env ECO_ROUND=1 $(OPENROAD) -no_init -exit flow/eco.tcl)
 	$(call run,eco_2,env ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco.tcl)
 	$(call run,eco_3,env ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco.tcl)
-	cp $(BUILD_DIR)/5_eco_3.odb $@
+	$(call run,eco_4,env ECO_ROUND=4 $(OPENROAD) -no_init -exit flow/eco.tcl)
+	cp $(BUILD_DIR)/5_eco_4.odb $@
 
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_eco.odb FORCE
 	$(call inputs_hash,$(FINAL_INPUTS))

@@ -74,6 +74,109 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Clock trim, in round 1 only. The tree stage balanced the leaves on
+# placement estimates; on the routed wires a few branches came out late
+# (long, loaded nets in the lag-bank channels) and one leaf early. Leaf
+# means are measured over the flip-flops at SS on the extracted wires.
+# - A leaf more than clock_trim_late behind the mean: its parent buffer gets
+#   a driver of its own, a copy of the buffer above it on that buffer's
+#   input net, so that the loaded net between them is relieved. Where the
+#   buffer above is driven by a clock gate, whose output should keep one
+#   load, the parent is taken out instead and its loads move to its input.
+# - A leaf more than clock_trim_early ahead of the mean gets a buffer ahead
+#   of its leaf buffer.
+# All decisions are taken on the tree as routed, before any change. In run
+# full3 this rule was predicted, on the placement estimate, to take the
+# skew from 57.6 to about 34 ps.
+set clock_trim_late 20
+set clock_trim_early 16
+set clock_trim_delay BUFx4_ASAP7_75t_L
+
+proc buffer_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return NULL }
+  return [$driver getInst]
+}
+
+proc clock_trim {} {
+  global block clock_trim_late clock_trim_early clock_trim_delay
+  set leaves [dict create]
+  set all {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    lappend all $arrival
+    dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $arrival
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set late_parents [dict create]
+  set early_leaves {}
+  dict for {net arrivals} $leaves {
+    set leaf [buffer_driver $net]
+    if {$leaf eq "NULL"} continue
+    set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$leaf_mean > $mean + $clock_trim_late} {
+      set parent [buffer_driver [[$leaf findITerm A] getNet]]
+      if {$parent ne "NULL"} { dict lappend late_parents $parent [format "%s %.1f" [$leaf getName] $leaf_mean] }
+    } elseif {$leaf_mean < $mean - $clock_trim_early} {
+      lappend early_leaves [list $leaf $leaf_mean]
+    }
+  }
+  puts [format "clock trim: flip-flop mean %.1f ps, %d late parents, %d early leaves" \
+    $mean [dict size $late_parents] [llength $early_leaves]]
+
+  set index 0
+  set bypassed {}
+  dict for {parent late} $late_parents {
+    set parent_input [[$parent findITerm A] getNet]
+    set upper [buffer_driver $parent_input]
+    if {$upper ne "NULL" && [buffer_driver [[$upper findITerm A] getNet]] ne "NULL"} {
+      set copy [odb::dbInst_create $block [$upper getMaster] clock_feed_$index]
+      set copy_net [odb::dbNet_create $block clock_feed_net_$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$upper findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      set input [$parent findITerm A]
+      $input disconnect
+      $input connect $copy_net
+      $copy setLocation {*}[$upper getLocation]
+      $copy setPlacementStatus PLACED
+      incr index
+      puts "clock trim: [$parent getName] fed by a copy of [$upper getName] (late leaves: $late)"
+    } else {
+      set output [[$parent findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $parent} continue
+        $iterm disconnect
+        $iterm connect $parent_input
+      }
+      lappend bypassed $parent
+      puts "clock trim: [$parent getName] taken out (late leaves: $late)"
+    }
+  }
+  foreach parent $bypassed {
+    set output [[$parent findITerm Y] getNet]
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $output
+  }
+  set index 0
+  foreach item $early_leaves {
+    lassign $item leaf leaf_mean
+    set input [$leaf findITerm A]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trim_delay] clock_trim_$index]
+    set delay_net [odb::dbNet_create $block clock_trim_net_$index]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    [$delay findITerm Y] connect $delay_net
+    $input disconnect
+    $input connect $delay_net
+    $delay setLocation {*}[$leaf getLocation]
+    $delay setPlacementStatus PLACED
+    incr index
+    puts [format "clock trim: %s delayed (leaf at %.1f ps)" [$leaf getName] $leaf_mean]
+  }
+}
+
 # Slew, capacitance and fanout first, then setup, then hold, since each
 # repair keeps the slack that the one before left. A high-fanout net from
 # placement read 0.343 ns of slew at SS on its routed wires against the
@@ -83,6 +186,14 @@ foreach inst [$block getInsts] {
 set setup_margin 3
 set electrical_margin 5
 global_route -start_incremental
+if {$round == 1} {
+  # arrivals without the derates, as the clock check takes them; the
+  # constraints are read again afterwards, which also renews the port
+  # budgets from the trimmed tree
+  unset_timing_derate
+  clock_trim
+  read_sdc constraints/${design}_func.sdc
+}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
