@@ -1,14 +1,14 @@
 name,figure,value
 jewelry_cfm,bench_pairs_per_cycle,1
-jewelry_cfm,cell_area_um2,7261.64
+jewelry_cfm,cell_area_um2,7269.11
 jewelry_cfm,core_area_um2,25218.5
 jewelry_cfm,die_area_um2,26669.2
 jewelry_cfm,excepted_endpoints,0
 jewelry_cfm,exceptions,1
-jewelry_cfm,hold_slack_ns,-0.003543
+jewelry_cfm,hold_slack_ns,0.001929
 jewelry_cfm,period_ns,0.941
-jewelry_cfm,power_mw,50.2291
-jewelry_cfm,setup_slack_ns,0.003764
+jewelry_cfm,power_mw,50.2054
+jewelry_cfm,setup_slack_ns,0.005168
 jewelry_cfm,synth_cells,46313
 jewelry_cfm,timed_endpoints,27700
-jewelry_cfm,wire_length_um,324022
+jewelry_cfm,wire_length_um,324297
