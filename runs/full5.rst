@@ -61,3 +61,12 @@ The project's own checks, from the same run::
 The SRAM clock pins lie within 12.9 ps of the mean of their lane flip-flops at SS (8.4 ps at FF). The reset simulation left no control output unknown, and all eight scan chains shifted their pattern through in exactly their length.
 
 The trim was predicted at 34.4 ps on the placement estimate, and the routed tree measured 37.7 ps. Setup at SS (+5.2 ps) and hold at FF (+1.9 ps) leave little room; a change to the RTL or the flow before the tree will move both, and the trim decides again from the new routed tree.
+
+Clean rebuild (full6)
+---------------------
+
+Run ``full6`` was ``make signoff`` from a clean clone of commit ``3cd2c29``, every stage built in it, at the flow's fixed eight threads. Synthesis, placement and the routed database came out identical to ``full3``'s (the same SHA-256 for ``3_place.odb`` and ``5_route.odb``), and the post-route database identical to ``full5``'s. Routing took 50 minutes (21.5 GB peak) and post-route round 1 34 minutes (22.7 GB peak). The sign-off compared the figures with ``runs/signoff.csv`` this time::
+
+    SIGNOFF PASS jewelry_cfm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+and the own checks passed with the figures above.
