@@ -15,11 +15,11 @@ SETUP := flow/settings.tcl flow/setup.tcl
 SDC := $(wildcard constraints/*.sdc)
 SYNTH_INPUTS := $(RTL_FILES) flow/settings.tcl flow/synth.tcl flow/abc.script constraints/$(DESIGN)_func.sdc
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-  flow/pdn.tcl flow/scan_replace.tcl constraints/pin_order.txt
+  flow/pdn.tcl flow/scan_replace.tcl constraints/pin_order.txt scripts/outline.tcl
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
-CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SETUP) $(SDC) flow/corners.tcl flow/cts.tcl
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/cts.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SETUP) $(SDC) flow/corners.tcl flow/route.tcl
-ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC) flow/corners.tcl flow/eco.tcl
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/eco.tcl
 FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(SETUP) $(SDC) flow/corners.tcl flow/views.tcl
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/clock_edit.tcl
 
 read_db $build_dir/3_place.odb
 read_corners {ss ff}
@@ -110,12 +111,6 @@ proc leaf_arrivals {} {
   return [list [expr {$total / $count}] $means]
 }
 
-proc buffer_driver {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return NULL }
-  return [$driver getInst]
-}
-
 lassign [leaf_arrivals] mean_arrival leaf_means
 set raised 0
 dict for {net leaf_mean} $leaf_means {
@@ -144,16 +139,7 @@ for {set round 0} {$round < $clock_delay_rounds} {incr round} {
     if {$leaf_mean > $target_arrival - $clock_early_limit} continue
     set leaf_buffer [buffer_driver $net]
     if {$leaf_buffer eq "NULL"} continue
-    set input [$leaf_buffer findITerm A]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] clock_delay_$delay_count]
-    set delay_net [odb::dbNet_create $block clock_delay_net_$delay_count]
-    $delay_net setSigType CLOCK
-    [$delay findITerm A] connect [$input getNet]
-    [$delay findITerm Y] connect $delay_net
-    $input disconnect
-    $input connect $delay_net
-    $delay setLocation {*}[$leaf_buffer getLocation]
-    $delay setPlacementStatus PLACED
+    delay_leaf $block $leaf_buffer $clock_delay_buffer clock_delay_$delay_count clock_delay_net_$delay_count
     incr delay_count
     incr delayed
   }

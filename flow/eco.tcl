@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/clock_edit.tcl
 
 # The post-route stage runs in rounds, each an OpenROAD session of its own:
 # round 1 starts from the routed database, each later round from the one
@@ -92,12 +93,6 @@ set clock_trim_late 20
 set clock_trim_early 16
 set clock_trim_delay BUFx4_ASAP7_75t_L
 
-proc buffer_driver {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return NULL }
-  return [$driver getInst]
-}
-
 proc clock_trim {} {
   global block clock_trim_late clock_trim_early clock_trim_delay
   set leaves [dict create]
@@ -162,16 +157,7 @@ proc clock_trim {} {
   set index 0
   foreach item $early_leaves {
     lassign $item leaf leaf_mean
-    set input [$leaf findITerm A]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trim_delay] clock_trim_$index]
-    set delay_net [odb::dbNet_create $block clock_trim_net_$index]
-    $delay_net setSigType CLOCK
-    [$delay findITerm A] connect [$input getNet]
-    [$delay findITerm Y] connect $delay_net
-    $input disconnect
-    $input connect $delay_net
-    $delay setLocation {*}[$leaf getLocation]
-    $delay setPlacementStatus PLACED
+    delay_leaf $block $leaf $clock_trim_delay clock_trim_$index clock_trim_net_$index
     incr index
     puts [format "clock trim: %s delayed (leaf at %.1f ps)" [$leaf getName] $leaf_mean]
   }

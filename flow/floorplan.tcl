@@ -11,7 +11,15 @@ set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 source flow/scan_replace.tcl
 
-# core from the synthesized area
+# the outline frozen with the RTL; a later netlist, an ECO's included, keeps it
+source scripts/outline.tcl
+lassign $outline_die die_lx die_ly die_ux die_uy
+lassign $outline_core core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+initialize_floorplan -site asap7sc7p5t -die_area $outline_die -core_area $outline_core
+source $platform_dir/openRoad/make_tracks.tcl
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,26 +31,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite asap7sc7p5t]
-  if {$site ne "NULL"} break
-}
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-set core_lx $core_margin
-set core_ly $core_margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $core_margin}]
-set die_uy [expr {$core_uy + $core_margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_ux $die_uy] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy]
-source $platform_dir/openRoad/make_tracks.tcl
 
 set report [open $build_dir/reports/floorplan.txt w]
 puts $report [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]

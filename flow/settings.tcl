@@ -11,7 +11,6 @@ set scan_flop_map {
 # floorplan
 set core_utilization 0.52
 set core_aspect 1.8
-set core_margin 2.16
 set lag_channel_width 30.24
 set compound_gap_share 0.4
 set macro_halo {2.16 1.08}

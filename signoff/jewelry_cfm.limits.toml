@@ -42,3 +42,7 @@ against = "mean"
 [[goal]]
 figure = "bench_pairs_per_cycle"
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"
+max = 26669.3
