@@ -19,6 +19,8 @@ set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 initialize_floorplan -site asap7sc7p5t -die_area $outline_die -core_area $outline_core
 source $platform_dir/openRoad/make_tracks.tcl
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
 
 set cell_area 0.0
 set macro_area 0.0
