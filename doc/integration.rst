@@ -3,10 +3,31 @@ Jewelry-CFM integration notes
 
 Jewelry-CFM is delivered as one hard macro for each beamformer cluster. Its two wide streams meet the beamformer and the Doppler estimator on the north edge, and the clock, reset and scan pins enter on the south edge. Both neighbors abut the macro, so the streams run pin to pin without repeaters outside it.
 
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die (LEF ``SIZE``)
+     - 217.566 x 122.580 um, origin at the lower left corner
+   * - core
+     - 2.160 to 215.406 um in x, 2.160 to 120.420 um in y
+   * - signal pins
+     - M5, 0.024 x 0.240 um, on M5 tracks, at the north and south die edges
+   * - supply pins
+     - ``VDD`` and ``VSS``, 1.6 um vertical straps on M9 from y = 2.151 to 120.429 um
+   * - routing inside the macro
+     - signals on M2 to M7, the supply mesh on M1, M2 and M5 to M9
+
+The outline is frozen with the RTL and does not move with later netlists. The LEF abstract has obstructions on M1 to M9 from x = 2.16 to 215.406 um over the full height, so the chip routes no signal over the macro and meets it only at its pins.
+
 Pin order
 ---------
 
-The pin-order file ``constraints/pin_order.txt`` gives every pin with its edge, west to east along each edge. The north edge carries ``in_valid``, ``in_ready`` and ``in_data[0]`` to ``in_data[63]`` over the west third, then ``out_valid``, ``out_ready`` and ``out_data[0]`` to ``out_data[143]`` over the middle and east. The beamformer and the estimator place their ports in the same order, bit for bit. The order is frozen with the RTL and does not move afterward. Pin positions along the edge follow the logic that each stream feeds and may move with the outline, but never out of this order.
+The pin-order file ``constraints/pin_order.txt`` gives every pin with its edge, west to east along each edge. The north edge carries ``in_valid``, ``in_ready`` and ``in_data[0]`` to ``in_data[63]`` over the west third, then ``out_valid``, ``out_ready`` and ``out_data[0]`` to ``out_data[143]`` over the middle and east. The beamformer and the estimator place their ports in the same order, bit for bit. The order is frozen with the RTL and does not move afterward. Pin positions along the edge follow the logic that each stream feeds, and they are fixed with the outline.
 
 .. literalinclude:: ../constraints/pin_order.txt
 
@@ -36,6 +57,47 @@ Budgets count from the mean clock arrival at the macro's registers. The macro's 
 
 Every input is driven by a cell no stronger than ``BUFx4_ASAP7_75t_L``, and every output drives 3 fF. ``in_ready`` and ``out_valid`` depend combinationally on ``rst_n``, so the reset tree of the chip must deliver ``rst_n`` within its budget.
 
+Clock insertion delay
+---------------------
+
+The chip's clock tree must balance the macro's ``clk`` pin against its own registers with the following insertion delays, from ``clk`` to the clock pins inside the macro. They are measured on the routed tree with extracted parasitics, without derates, by the project's clock check on run ``full6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS (0.63 V, 100 C)
+     - FF (0.77 V, 0 C)
+   * - 6,492 flip-flops, minimum to maximum
+     - 245.9 to 283.6 ps
+     - 148.1 to 184.3 ps
+   * - flip-flops, mean
+     - 260.7 ps
+     - 162.5 ps
+   * - port registers, mean (the reference of the port budgets)
+     - 251.2 ps
+     - 157.2 ps
+   * - ``u_compound_bank0`` SRAM clock pin
+     - 274.6 ps
+     - 170.2 ps
+   * - ``u_compound_bank1`` SRAM clock pin
+     - 270.7 ps
+     - 167.5 ps
+   * - ``u_lag_bank0_pixel0`` SRAM clock pin
+     - 269.0 ps
+     - 165.5 ps
+   * - ``u_lag_bank0_pixel1`` SRAM clock pin
+     - 253.1 ps
+     - 159.4 ps
+   * - ``u_lag_bank1_pixel0`` SRAM clock pin
+     - 267.9 ps
+     - 164.0 ps
+   * - ``u_lag_bank1_pixel1`` SRAM clock pin
+     - 260.3 ps
+     - 163.3 ps
+
+The port-register mean comes from the sign-off timing of the same run. The Liberty views carry this latency inside their arcs, so a chip timed with them needs no separate latency for the macro.
+
 Reset and test
 --------------
 
@@ -44,9 +106,97 @@ Reset and test
 Power
 -----
 
-The supplies ``VDD`` and ``VSS`` are the macro's M9 straps, which the chip grid meets from above. Static IR-drop analysis uses 2.5 mW for each 256x64 SRAM and 4 mW for each 256x128 SRAM at full rate, 18.0 mW for the six macros together. These are the specification's figures, because the kit SRAMs have typical-only views without power tables that can be trusted, and any figure that rests on them is an estimate.
+The chip grid meets the macro's supply straps from above. The M9 straps are the macro's pins, and the M8 straps lie under them inside the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - ``VDD`` centres
+     - ``VSS`` centres
+   * - M9
+     - vertical
+     - 1.6 um
+     - x = 10.76 um and every 21.6 um to 205.16 um (10 straps)
+     - x = 7.16 um and every 21.6 um to 201.56 um (10 straps)
+   * - M8
+     - horizontal
+     - 1.6 um
+     - y = 10.76 um and every 21.6 um to 118.76 um (6 straps)
+     - y = 7.16 um and every 21.6 um to 115.16 um (6 straps)
+
+The specification gives 2.5 mW for each 256x64 SRAM and 4 mW for each 256x128 SRAM at full rate, 21.0 mW for the two compound banks and four lag banks together. These are the figures to use for the macro's SRAMs in chip-level power and IR analysis.
+
+The block's power figure is 50.2 mW on the workload at TT (run ``full6``), and it counts the SRAMs twice. The sign-off power analysis takes each SRAM's power from its Liberty view (internal power of the clock pin and leakage, 3.0 mW for every macro, 18.0 mW for the six) and then adds the per-instance figure that the limits give it (the specification's 2.5 and 4 mW, 21.0 mW for the six). Its macro group is therefore 39.0 mW, of which 18.0 mW is the Liberty views' own estimate and 21.0 mW the specification's figures. With the SRAMs counted once at the specification's figures the block takes about 32.2 mW (21.0 mW of SRAMs and 11.2 mW of standard cells, of which 2.7 mW is the clock network, 2.9 mW the flip-flops and 5.5 mW the combinational logic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT on the workload (run ``full6``)
+   * - clock network
+     - 2.75 mW
+   * - flip-flops
+     - 2.91 mW
+   * - combinational logic
+     - 5.50 mW
+   * - six SRAMs, Liberty views
+     - 18.04 mW
+   * - six SRAMs, specification's figures added
+     - 21.00 mW
+   * - total as signed off
+     - 50.21 mW
+
+The static IR drop of the block is 1.11% of the supply on ``VDD`` (7.77 mV, at the ``u_compound_bank0`` SRAM) and 0.89% on ``VSS`` (6.22 mV), fed at the macro's M9 pins as ideal sources. It is taken at the 50.2 mW above, so the SRAMs' double count makes it an over-estimate, and the drop with the SRAMs counted once has not been computed. The block therefore takes at most 37% of the specification's 3% per rail, and leaves at least 1.89% (13.2 mV at 0.7 V) on ``VDD`` and 2.11% on ``VSS`` for the chip grid down to the macro's M9 pins.
+
+Estimates
+---------
+
+The kit SRAMs have typical-only Liberty views, which the flow and sign-off use at every corner. The following rest on them and are estimates: the timing of every path into or out of an SRAM at SS and FF, the SRAM clock-pin arrivals above only as far as the SRAM's own pin load goes, the power figure and the IR drop.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty models at the slow (SS) and fast (FF) corners, the routed netlist, the SPEF and the SDC of each mode into ``build/jewelry_cfm/views/``. The Liberty models are written one corner per session, from constraints without a driving cell, so that the fast model keeps fast clock-to-output arcs.
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/jewelry_cfm/views/``
+     - Content
+     - Make target
+     - Corner and mode
+   * - ``jewelry_cfm.gds``
+     - layout, SRAMs as their LEF abstracts
+     - ``make finish``, copied by ``make views``
+     - none
+   * - ``jewelry_cfm.lef``
+     - abstract: size, pins, obstructions
+     - ``make views``
+     - none
+   * - ``jewelry_cfm_ss.lib``
+     - timing model
+     - ``make views``
+     - SS, functional mode
+   * - ``jewelry_cfm_ff.lib``
+     - timing model
+     - ``make views``
+     - FF, functional mode
+   * - ``jewelry_cfm.v``
+     - routed netlist
+     - ``make finish``, copied by ``make views``
+     - none
+   * - ``jewelry_cfm.spef``
+     - extracted parasitics of the routed netlist
+     - ``make finish``, copied by ``make views``
+     - one RC set, used at SS and FF
+   * - ``jewelry_cfm_func.sdc``, ``jewelry_cfm_shift.sdc``
+     - the block's constraints without driving cells
+     - ``make views``
+     - functional and scan-shift mode
+   * - ``constraints/pin_order.txt``
+     - pin order
+     - committed
+     - none
+
+The Liberty models are written one corner per session, from constraints without a driving cell, so that the fast model keeps fast clock-to-output arcs and no arc includes the delay of a driver that the chip provides.

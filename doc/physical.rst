@@ -6,7 +6,9 @@ Jewelry-CFM is hardened as one flat ASAP7 block with six kit SRAMs. The two comp
 Core and die
 ------------
 
-The core is sized from the synthesized area at a starting utilization of 52% (standard cells and SRAMs over the core) as a rectangle 1.8 times as wide as it is tall, long side north. The standard-cell area is taken after the synthesis buffers are removed and every flop is replaced by its scan twin, so the 52% holds for the cells that are placed. The height is rounded to whole rows (0.27 um) and the width to whole sites (0.054 um). A margin of 2.16 um separates the core from the die on every side. It is a common multiple of the row height, the site width and the M4 and M5 track pitches (0.048 um), so the core origin lies on all of these grids.
+The outline was sized from the synthesized area of the netlist frozen with the RTL (commit ``6ff3c31``), at a starting utilization of 52% (standard cells and SRAMs over the core), as a rectangle 1.8 times as wide as it is tall, long side north. The standard-cell area was taken after the synthesis buffers were removed and every flop was replaced by its scan twin, so the 52% holds for the cells that are placed. The height was rounded to whole rows (0.27 um) and the width to whole sites (0.054 um). A margin of 2.16 um separates the core from the die on every side. It is a common multiple of the row height, the site width and the M4 and M5 track pitches (0.048 um), so the core origin lies on all of these grids.
+
+Since the freeze the die and core are fixed. ``scripts/outline.tcl`` holds them, and ``flow/floorplan.tcl`` and the outline check both read that file, so a later netlist, an ECO's included, never moves the outline. The floorplan stage still reports the starting utilization of the netlist that it reads, and the floorplan check holds it to 52% within one point.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ The core is sized from the synthesized area at a starting utilization of 52% (st
    * - die
      - 217.566 x 122.580 um
 
-These values belong to the current netlist. A new synthesis resizes the core and moves every macro and pin with it, because the scripts derive all positions from the core.
+The macro row and the pin rows are derived from the core, so they stand where the frozen outline puts them. With the outline taken from ``scripts/outline.tcl`` in place of the computed one, the floorplan database of commit ``48d3faa`` and its successor was bit-identical to that of run ``full6`` (the same SHA-256).
 
 Macro row
 ---------
