@@ -37,7 +37,7 @@ Each row is one run of the flow. Slack figures are at the slow corner (SS, 0.63 
      - 45,040
      - 6,091 (synthesis)
    * - ``place1``
-     - the commit that adds this table
+     - ``d070aa4``
      - placement
      - +35.7
      - 0
