@@ -81,7 +81,7 @@ Figures
      - -8.5
      - 52,488 cells, 56.3% utilization
 
-Sign-off figures of the run: power 50.0 mW on the workload at TT (39.0 mW of it the six SRAMs at the specification's figures, so an estimate), IR drop 1.11% on VDD and 0.85% on VSS, 325,387 um of signal wire, clock latency 264 ps and skew 55 ps at SS, port-register skew 27 ps against 47 ps, 1 router violation, no DRC marker outside the 15 rules that stock blocks also break (30,077 markers there).
+Sign-off figures of the run: power 50.0 mW on the workload at TT (39.0 mW of it the six SRAMs, counted twice: 18.0 mW from their Liberty views and the specification's 21.0 mW added, so an estimate), IR drop 1.11% on VDD and 0.85% on VSS, 325,387 um of signal wire, clock latency 264 ps and skew 55 ps at SS, port-register skew 27 ps against 47 ps, 1 router violation, no DRC marker outside the 15 rules that stock blocks also break (30,077 markers there).
 
 The worst paths, from the sign-off timing reports::
 

@@ -47,7 +47,7 @@ Figures of the run (report of the sign-off command):
 - setup slack +5.2 ps at SS, +129.6 ps at TT, +181.1 ps at FF; hold +3.0 ps at SS, +8.3 ps at TT, +1.9 ps at FF, in both modes; shift-mode setup +7.22 ns at SS;
 - clock-pin slew 50.3 ps at TT (limit 60), port registers within 11.9 ps of the mean arrival at SS (limit 47.05 ps);
 - 54,699 placed cells, 7,269 um2 of cells, 57.1% utilization, 324,297 um of wire, 0 router markers, 0 DRC markers outside the 15 rules that stock blocks break (30,140 markers there, on 58 of 286 windows);
-- power 50.2 mW at TT on the workload, 39.0 mW of it the SRAMs at the specification's figures; static IR drop 1.11% (both estimates, since the SRAM views are typical only);
+- power 50.2 mW at TT on the workload, 39.0 mW of it the six SRAMs, counted twice (18.0 mW from their Liberty views and the specification's 21.0 mW added to them); static IR drop 1.11% at that power (both estimates, since the SRAM views are typical only, and the drop an over-estimate because of the double count);
 - 12 of 12 bench runs, 18 of 18 gate-level items, 100% of 413 lines and 156 branches, 30 of 30 and 20 of 20 mutants.
 
 The project's own checks, from the same run::
