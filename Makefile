@@ -165,12 +165,14 @@ FORCE:
 # continuous integration: functional sign-off, the flow through placement and the early constraint check
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_STEPS := ci-function ci-place ci-early
+CI_STEPS := ci-function ci-monitor ci-place ci-early
 
-.PHONY: ci ci-function ci-early $(CI_STEPS)
+.PHONY: ci ci-function ci-monitor ci-early $(CI_STEPS)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-monitor: check-monitor
 
 ci-early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb --out build/signoff/ci-early
@@ -185,9 +187,11 @@ ci:
 	test $$failed -eq 0
 
 -include scripts/checks.mk
+include scripts/monitor.mk
 
 # the whole sign-off: every stage to GDS and the hand-off views, the sign-off
-# command, then the project's own checks on the final layout
+# command, then the project's own checks on the final layout, the bench
+# monitor
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
@@ -196,4 +200,5 @@ signoff: finish views picture
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-monitor || status=1; \
 	exit $$status

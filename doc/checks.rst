@@ -175,3 +175,245 @@ Each check has a target that plants a fault in a copy of its input under ``build
      - ``FAIL outline/die``
 
 A fault run is meaningful only where the check passes on the clean input. ``fault-clock`` needs a database after clock tree synthesis, since before it the check already fails on the missing tree.
+
+Bench monitor
+-------------
+
+The bench monitor measures the register-file forwarding and the two bank loops of the RTL while the project's own testbench runs. It is not one of the five checks above. It reads the sources named in ``design.json`` rather than a flow build, and it is run alone with ``make check-monitor``, defined in the monitor fragment of the scripts folder. The testbench and the RTL are used unchanged. A monitor module is bound into ``jewelry_cfm`` with ``bind`` and reads only signals of the design, because the sign-off bench may not reach inside the design.
+
+The check builds ``cfm_tb``, the reference model and the RTL files of ``design.json`` with Verilator (``--binary --timing --assert``), so the schedule assertions of the RTL are live as well. It then runs every plusargs entry of the bench in ``design.json``, with ``+period_ns=0.941`` added last. Two models are supplied for the build. The kit's SRAM model ORs each write into the old word, so a copy with a plain write is made under ``build/monitor``. The kit's clock-gate cell has no model that Verilator can read, so a latch model of ``ICGx1_ASAP7_75t_L`` is used. The build takes 110 to 160 s on two cores, depending on the load of the machine, and the nine runs together about 1 s. The build is reused while the sources and the command are unchanged, so a repeated check takes a few seconds. ``make fault-monitor`` builds the faulty copy once and takes about 3 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``MONITOR_RTL``
+     - folder of the RTL files, ``rtl`` by default
+   * - ``MONITOR_RUNS``
+     - names of the runs to keep (``test=random,seed=1``), all runs by default
+   * - ``MONITOR_BUILD``
+     - build and log folder, ``build/monitor/bench`` by default
+
+Loop bounds
+~~~~~~~~~~~
+
+A sample is accepted at an edge at which ``in_valid`` and ``in_ready`` are high. The monitor keeps the accepted beats in order, and every issue of the input unit takes the oldest one. A sample issued below the final angle must then be written into compound bank p mod 2 at word p div 2. The write is taken at the pins of the SRAM macro (``ce_in`` and ``we_in`` high), in order for each bank and with the word compared. Its latency is the number of edges from acceptance to the write. The specification states the limit of 6 cycles for operation without backpressure, so every edge of that interval at which ``in_ready`` or ``out_ready`` is low is subtracted. The raw latency is printed as well, and so is the largest raw latency over the samples whose interval had no such edge. A sample at the final angle is not written back and is only counted.
+
+Every read at the pins of a lag macro for a pair below the final frame is matched to the next write of the same word into the same macro, and the latency is the number of edges between them. Nothing is subtracted, because the specification states that the limit of 8 cycles holds with or without backpressure. A final-frame pair has no write-back, and a pair of frame 0 or a hit writes back without a read, so neither is measured. The four lag macros are matched separately and the reads are counted once per pair. A reset discards the beats, samples and reads in flight, and these are counted as dropped.
+
+Forwarding pairs
+~~~~~~~~~~~~~~~~
+
+The stored path of the register file connects entry 2s, written through W0 and W2, to R0 and R2, and entry 2s+1, written through W1 and W3, to R1 and R3. The forward paths are the operand select of the register file (W2 to R0 and W3 to R1 while ``operand_forward`` is high) and the forward select of the packer (W2 to R2 and W3 to R3 while the head slot is being written). A status word writes entry 2s+1 through W1 as well as entry 2s through W0.
+
+An R0 and R1 read is an operand load of a pair above frame 0. An R2 read is every take of the packer, and an R3 read a take of a result beat, since the packer drops R3 for a status beat. A read is counted as forwarded when its slot is written through the forward path at the same edge. Otherwise it is counted as stored against the port that last wrote the entry. The specification (Hit and forwarding) gives the cases that never occur and the reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - ``monitor/build``
+     - Verilator builds the bench with the monitor
+   * - ``monitor/run/RUN``
+     - the run exits normally and its last line is ``BENCH PASS``, with no ``BENCH FAIL``, ``%Error`` or failed assertion
+   * - ``monitor/compound/RUN``
+     - at least one sample is measured, the largest latency is at most 6, and no sample is left without its write or write without its sample
+   * - ``monitor/lag/RUN``
+     - at least one read is measured, the largest latency is at most 8, and no read is left without its write-back
+   * - ``monitor/ports/RUN``
+     - issue follows acceptance, every read takes exactly one slot, a forward comes with a W2 and W3 write into that slot, and no stored read meets a W2 and W3 write into its slot
+   * - ``monitor/cover/WN-RM/CASE``
+     - a reachable case has a nonzero count summed over the runs that issue a sample with 8-pixel tiles, and a case that never occurs has a zero count in every run
+
+Each run also prints its counts as lines of the form ``count RUN WN-RM CASE COUNT``, with ``same`` for forwarded and ``stored`` for the other case, and ``count RUN tile8 ISSUES`` for its sample issues with 8-pixel tiles. The check fails if a count or a figure cannot be read from a run.
+
+Results
+~~~~~~~
+
+The figures below are from ``make check-monitor`` on commit ``4576365`` plus the uncommitted monitor files. Five runs issue samples with 8-pixel tiles: ``random,seed=1``, ``forwarding``, ``config``, ``reset`` and ``backpressure``. Every reachable case has a nonzero count over them, and every case that never occurs has a zero count in all nine runs. The counts of the forwarding run are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write port
+     - Read port
+     - Same cycle
+     - Stored
+     - Same cycle, 8-pixel runs
+     - Stored, 8-pixel runs
+   * - W2
+     - R0
+     - 344
+     - 1,196
+     - 407
+     - 1,562
+   * - W3
+     - R1
+     - 344
+     - 1,196
+     - 407
+     - 1,562
+   * - W2
+     - R2
+     - 479
+     - 73
+     - 1,511
+     - 683
+   * - W3
+     - R3
+     - 479
+     - 73
+     - 1,511
+     - 683
+   * - W0
+     - R0
+     - 0 (never)
+     - 614
+     - 0
+     - 9,187
+   * - W1
+     - R1
+     - 0 (never)
+     - 614
+     - 0
+     - 9,187
+   * - W0
+     - R2
+     - 0 (never)
+     - 114
+     - 0
+     - 2,162
+   * - W1
+     - R3
+     - 0 (never)
+     - 0 (never)
+     - 0
+     - 0
+
+The largest latencies of each run are given in cycles. The compound figure excludes backpressure cycles. The raw figure does not, and the figure without backpressure is the largest raw latency over samples whose interval had no backpressure cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Samples
+     - Compound
+     - Raw
+     - Without backpressure
+     - Lag reads
+     - Lag
+   * - ``workload``
+     - 172,032
+     - 4
+     - 4
+     - 4
+     - 21,504
+     - 7
+   * - ``random,seed=1``
+     - 14,982
+     - 4
+     - 5
+     - 4
+     - 3,740
+     - 8
+   * - ``random,seed=2``
+     - 16,186
+     - 4
+     - 5
+     - 4
+     - 3,956
+     - 8
+   * - ``random,seed=3``
+     - 18,919
+     - 5
+     - 5
+     - 5
+     - 3,153
+     - 8
+   * - ``forwarding``
+     - 216
+     - 4
+     - 4
+     - 4
+     - 432
+     - 8
+   * - ``limits``
+     - 72,772
+     - 4
+     - 5
+     - 4
+     - 15,498
+     - 7
+   * - ``config``
+     - 1,804
+     - 4
+     - 5
+     - 4
+     - 1,659
+     - 8
+   * - ``reset``
+     - 1,016
+     - 4
+     - 4
+     - 4
+     - 367
+     - 7
+   * - ``backpressure``
+     - 2,440
+     - 4
+     - 50
+     - 4
+     - 1,246
+     - 8
+
+No sample or read was left without its write. The ``reset`` run dropped 10 lag reads at its resets. The largest compound latency seen is 5, one below the limit. The case of the specification's derivation that reaches edge 6 (a slot wait of the beat ahead and the idle cycle of an odd pass together) does not occur in these runs. The fill of a new occupant at the same edge as a stored operand read of its slot, which the specification (Release timing and depth) allows, does not occur either.
+
+Note that subtracting the edges with ``in_ready`` low also removes the stalls of the engine itself, because a beat that waits for a slot fills the input buffer and lowers ``in_ready``. The limit of 6 includes one such wait. The compound item therefore cannot tell an engine stall from backpressure, and a compound write up to three cycles late still passes it on the ``workload`` run (largest latency 6 with three cycles added). The fault below adds four. Subtracting only the edges with ``out_ready`` low is not enough either. In the ``backpressure`` run a sample was accepted behind a status beat that waited for its slot, and the status beat issued only two edges after ``out_ready`` rose, when the packer had taken the beat ahead. The sample was written 17 edges after acceptance, 10 of them with ``out_ready`` low, which leaves 7.
+
+Monitor fault runs
+~~~~~~~~~~~~~~~~~~
+
+``make fault-monitor`` runs the three fault targets. Each passes only if the check fails with the expected line. The fault logs are kept under ``build/monitor/faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Fault
+     - Expected line
+   * - ``fault-monitor-bound``
+     - a copy of the RTL in which the lag write-back signals and the lane results are registered once more between the input unit and the register file, applied with the patch in the monitor folder
+     - ``FAIL monitor/lag/``
+   * - ``fault-monitor-compound``
+     - a copy of the RTL in which the compound bank's write enable, word and sums pass four more registers, on the ``workload`` run alone
+     - ``FAIL monitor/compound/``
+   * - ``fault-monitor-cover``
+     - the three random runs alone, without the forwarding run
+     - ``FAIL monitor/cover/W2-R0/same``
+
+With the late write-back every testbench run still ends with ``BENCH PASS``, and all nine fail the lag bound.
+
+.. code-block:: text
+
+   FAIL monitor/lag/test=workload max 9 limit 8 reads 21504 lost 0 final_frame 1536 dropped_by_reset 0
+   FAIL monitor/lag/test=forwarding max 9 limit 8 reads 151 lost 0 final_frame 74 dropped_by_reset 0
+   pass fault-monitor-bound the check failed with 'FAIL monitor/lag/'
+
+With the compound write four cycles late the ``workload`` run still ends with ``BENCH PASS``, since a pixel's next angle is read hundreds of cycles later in its 1,024-pixel tiles, and the compound bound fails.
+
+.. code-block:: text
+
+   FAIL monitor/compound/test=workload max 8 limit 6 samples 172032 raw 8 out_only 8 clean 172032 clean_max 8 lost 0 unexpected 0 final_angle 24576
+   pass fault-monitor-compound the check failed with 'FAIL monitor/compound/'
+
+Of the random runs only ``random,seed=1`` issues samples with 8-pixel tiles, and it never hits a write-back slot.
+
+.. code-block:: text
+
+   FAIL monitor/cover/W2-R0/same 0 over test=random,seed=1
+   FAIL monitor/cover/W2-R0/stored 0 over test=random,seed=1
+   FAIL monitor/cover/W3-R1/same 0 over test=random,seed=1
+   FAIL monitor/cover/W3-R1/stored 0 over test=random,seed=1
+   pass fault-monitor-cover the check failed with 'FAIL monitor/cover/W2-R0/same'

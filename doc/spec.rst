@@ -239,16 +239,20 @@ A pair returns D issues after its previous final-angle issue, and D is at least 
      - D = 5 to 8 with a hit
    * - W2, W3
      - R2, R3
-     - the output stage has room at edge 7
+     - the output stage has room at edge 7, through the packer's forward select
      - the output stage is full at edge 7
    * - W0, W1
      - R0, R1
-     - never
+     - never, because W0 and W1 have no forward path and the fill lands at edge 2, one edge before the operand read
      - every miss, read at edge 3 after the fill at edge 2
    * - W0
      - R2
-     - never
+     - never, because W0 has no forward path and the status word lands at edge 2, before the packer can take its slot at edge 3
      - every status word, read at edge 3 or later
+   * - W1
+     - R3
+     - never, because W1 has no forward path
+     - never. A status word also writes W1, with the lag read data, but the packer uses R3 for result beats only, and the fill of a result slot is replaced through W3 before the slot is ready.
 
 The forward from W2 and W3 starts at the round-stage registers and runs through the saturating add and the R0 or R1 select into the operand register. It is the critical recurrence of the block, so the correlator lane has exactly four stages between its operand and result registers and the select is decoded one edge early.
 
@@ -315,10 +319,11 @@ The RTL was frozen at commit ``6ff3c31`` with LAG_ENTRIES = 20. The frozen netli
 Verification
 ------------
 
-The reference model (``tb/cfm_model.sv``) computes every output beat from the input beats at the transaction level, from this document and the interface document alone. The self-checking testbench (``tb/cfm_tb.sv``) compares every output beat bit for bit. The schedule is held by assertions in the RTL beside the logic they check, because the testbench observes only the ports:
+The reference model (``tb/cfm_model.sv``) computes every output beat from the input beats at the transaction level, from this document and the interface document alone. The self-checking testbench (``tb/cfm_tb.sv``) compares every output beat bit for bit. The testbench observes only the ports. The schedule is held by assertions in the RTL beside the logic they check, and by the bench monitor, which runs the same testbench with a monitor bound into the design:
 
-* no bank is asked for a read and a write, or two writes, in one cycle,
-* every compound write lands within 3 cycles of its pair's issue, and every lag write-back within 8 cycles of its bank read,
-* no stage register is overwritten while its result is still waiting.
+* the RTL assertions: no bank is asked for a read and a write, or two writes, in one cycle, no held write meets a read or a second write, and no slot is allocated while busy,
+* the bench monitor: every compound write lands within 6 cycles of the acceptance of its sample, and every lag write-back within 8 cycles of its bank read, in every run, and each write-port and read-port pair of the register file is counted in its same-cycle and stored case.
+
+No RTL assertion measures either latency.
 
 The testbench checks at the ports that no beat is transferred at an edge at which ``rst_n`` is low.

@@ -1,0 +1,250 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+HERE = os.path.join("tests", "monitor")
+MONITOR_FILES = [os.path.join(HERE, name) for name in ("icg_model.sv", "cfm_monitor.sv", "cfm_monitor_bind.sv")]
+MACROS = ("fakeram_256x64", "fakeram_256x128")
+
+COMPOUND_LIMIT = 6
+LAG_LIMIT = 8
+TILE_PIXELS = 8
+
+# (write port, read port, case): reachable, or the reason it never occurs
+CASES = [
+    ("W2", "R0", "same", None),
+    ("W2", "R0", "stored", None),
+    ("W3", "R1", "same", None),
+    ("W3", "R1", "stored", None),
+    ("W2", "R2", "same", None),
+    ("W2", "R2", "stored", None),
+    ("W3", "R3", "same", None),
+    ("W3", "R3", "stored", None),
+    ("W0", "R0", "stored", None),
+    ("W1", "R1", "stored", None),
+    ("W0", "R2", "stored", None),
+    ("W0", "R0", "same", "no forward path from W0 and W1, the fill lands at edge 2 and the operand is read at edge 3"),
+    ("W1", "R1", "same", "no forward path from W0 and W1, the fill lands at edge 2 and the operand is read at edge 3"),
+    ("W0", "R2", "same", "no forward path from W0, the status word lands at edge 2 and the packer reads at edge 3 or later"),
+    ("W1", "R3", "same", "no forward path from W1"),
+    ("W1", "R3", "stored", "the packer drops R3 on a status beat, and a result slot's fill is overwritten by W3 before it is ready"),
+]
+
+failed = False
+
+
+def report(ok, name, text):
+    global failed
+    if not ok:
+        failed = True
+    print(f"{'pass' if ok else 'FAIL'} {name} {text}", flush=True)
+
+
+def stop(name, text):
+    report(False, name, text)
+    sys.exit(1)
+
+
+def run_name(plusargs):
+    return ",".join(word.lstrip("+") for word in plusargs.split())
+
+
+def parse_counts(line):
+    words = line.split()
+    return {words[k]: int(words[k + 1]) for k in range(0, len(words) - 1, 2)}
+
+
+def read_monitor(log):
+    figures = {"pairs": {}}
+    for line in log.splitlines():
+        if not line.startswith("monitor "):
+            continue
+        words = line.split()
+        if words[1] == "tile8":
+            figures["tile8"] = int(words[2])
+        elif words[1] == "pair":
+            write, read = words[2], words[3]
+            counts = parse_counts(" ".join(words[4:]))
+            figures["pairs"][f"{write}-{read}"] = counts
+        elif words[1] in ("compound", "lag", "ports"):
+            figures[words[1]] = parse_counts(" ".join(words[2:]))
+    return figures
+
+
+def check_figures(figures):
+    for key in ("tile8", "compound", "lag", "ports"):
+        if key not in figures:
+            return f"no '{key}' line"
+    for write, read, case, _ in CASES:
+        if case not in figures["pairs"].get(f"{write}-{read}", {}):
+            return f"no count of {write}-{read} {case}"
+    for key in ("samples", "max", "raw", "out", "clean", "clean_max", "lost", "unexpected", "final"):
+        if key not in figures["compound"]:
+            return f"no compound '{key}'"
+    for key in ("reads", "max", "lost", "final"):
+        if key not in figures["lag"]:
+            return f"no lag '{key}'"
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/monitor/bench")
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--only", default="", help="run names to keep, separated by spaces")
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    args = parser.parse_args()
+    os.chdir(ROOT)
+
+    # inputs
+    verilator = shutil.which(os.environ.get("VERILATOR", "verilator"))
+    if not verilator:
+        stop("monitor/tools", "verilator not found")
+    try:
+        with open("design.json") as handle:
+            design = json.load(handle)
+        bench = design["bench"]
+        runs = list(bench["plusargs"])
+        period = design["clocks"][0]["period_ns"]
+    except (OSError, KeyError, IndexError, ValueError) as error:
+        stop("monitor/design", f"design.json unreadable: {error}")
+    if args.only:
+        keep = args.only.split()
+        unknown = [name for name in keep if name not in [run_name(entry) for entry in runs]]
+        if unknown:
+            stop("monitor/runs", f"no bench run named {' '.join(unknown)}")
+        runs = [entry for entry in runs if run_name(entry) in keep]
+    if not runs:
+        stop("monitor/runs", "no bench run selected")
+    rtl = [os.path.join(args.rtl, os.path.relpath(path, "rtl")) if path.startswith("rtl/") else path
+           for path in design["files"]]
+    sources = rtl + MONITOR_FILES + bench["files"]
+    missing = [path for path in sources if not os.path.isfile(path)]
+    if missing:
+        stop("monitor/files", f"missing {' '.join(missing)}")
+    print(f"note: {len(runs)} runs of {bench['top']} from design.json, +period_ns={period} added last, RTL from {args.rtl}")
+
+    # SRAM models: the kit's write ORs new data into the old word, so the copy writes it plainly
+    models = os.path.join(args.build, "models")
+    os.makedirs(models, exist_ok=True)
+    for macro in MACROS:
+        kit = os.path.join(args.flow_home, "platforms", "asap7", "verilog", f"{macro}.v")
+        if not os.path.isfile(kit):
+            stop("monitor/models", f"{kit} missing")
+        with open(kit) as handle:
+            text = handle.read()
+        fixed, count = re.subn(r"\(wd_in\)\s*\|\s*\(mem\[addr_in\]\)", "wd_in", text)
+        if count != 1:
+            stop("monitor/models", f"{kit}: write statement not found")
+        with open(os.path.join(models, f"{macro}.v"), "w") as handle:
+            handle.write(fixed)
+        sources.insert(len(rtl), os.path.join(models, f"{macro}.v"))
+
+    # build, skipped when the sources and the command are unchanged
+    objects = os.path.join(args.build, "obj")
+    binary = os.path.join(objects, f"V{bench['top']}")
+    command = [verilator, "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"), "-Wno-fatal",
+               "--assert", "-j", "2", "--top-module", bench["top"], "-Mdir", objects] + sources
+    digest = hashlib.sha256(" ".join(command).encode())
+    for path in sources:
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
+    stamp = os.path.join(args.build, "build.stamp")
+    built = os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == digest.hexdigest()
+    if built:
+        print(f"note: build of {args.build} reused, sources unchanged")
+    else:
+        if os.path.exists(stamp):
+            os.remove(stamp)
+        start = time.time()
+        with open(os.path.join(args.build, "build.log"), "w") as log:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+        if status != 0 or not os.path.isfile(binary):
+            stop("monitor/build", f"verilator exited with {status}, see {args.build}/build.log")
+        with open(stamp, "w") as handle:
+            handle.write(digest.hexdigest())
+        report(True, "monitor/build", f"verilator build in {time.time() - start:.0f} s")
+
+    # runs
+    results = {}
+    os.makedirs(os.path.join(args.build, "runs"), exist_ok=True)
+    for entry in runs:
+        name = run_name(entry)
+        log_path = os.path.join(args.build, "runs", f"{name}.log")
+        start = time.time()
+        try:
+            done = subprocess.run([binary] + entry.split() + [f"+period_ns={period}"], capture_output=True,
+                                  text=True, timeout=120)
+            log, status = done.stdout + done.stderr, done.returncode
+        except subprocess.TimeoutExpired as error:
+            log, status = error.stdout or "", "timeout"
+            if isinstance(log, bytes):
+                log = log.decode(errors="replace")
+        with open(log_path, "w") as handle:
+            handle.write(log)
+        bench_lines = [line for line in log.splitlines() if line.strip()
+                       and not line.startswith(("monitor ", "- "))]
+        problems = [line for line in bench_lines if re.search(r"BENCH FAIL|%Error|Assertion failed", line)]
+        if status != 0 or problems or not bench_lines or bench_lines[-1] != "BENCH PASS":
+            reason = problems[0] if problems else f"exit {status}, last line '{bench_lines[-1] if bench_lines else ''}'"
+            report(False, f"monitor/run/{name}", f"{reason}, see {log_path}")
+            continue
+        figures = read_monitor(log)
+        problem = check_figures(figures)
+        if problem:
+            report(False, f"monitor/parse/{name}", f"{problem}, see {log_path}")
+            continue
+        results[name] = figures
+        report(True, f"monitor/run/{name}", f"BENCH PASS in {time.time() - start:.1f} s")
+
+    # loop bounds
+    for name, figures in results.items():
+        compound = figures["compound"]
+        ok = (compound["samples"] > 0 and compound["max"] <= COMPOUND_LIMIT and compound["lost"] == 0
+              and compound["unexpected"] == 0)
+        report(ok, f"monitor/compound/{name}",
+               f"max {compound['max']} limit {COMPOUND_LIMIT} samples {compound['samples']} raw {compound['raw']} "
+               f"out_only {compound['out']} clean {compound['clean']} clean_max {compound['clean_max']} "
+               f"lost {compound['lost']} "
+               f"unexpected {compound['unexpected']} final_angle {compound['final']}")
+        lag = figures["lag"]
+        ok = lag["reads"] > 0 and lag["max"] <= LAG_LIMIT and lag["lost"] == 0
+        report(ok, f"monitor/lag/{name}",
+               f"max {lag['max']} limit {LAG_LIMIT} reads {lag['reads']} lost {lag['lost']} "
+               f"final_frame {lag['final']} dropped_by_reset {lag['dropped']}")
+        ports = figures["ports"]
+        report(ports["errors"] == 0 and ports["order"] == 0, f"monitor/ports/{name}",
+               f"errors {ports['errors']} order {ports['order']} fill_beside_read {ports['fill_beside_read']}")
+
+    # forwarding pairs
+    for name, figures in results.items():
+        print(f"count {name} tile8 {figures['tile8']}")
+        for write, read, case, _ in CASES:
+            print(f"count {name} {write}-{read} {case} {figures['pairs'][f'{write}-{read}'][case]}")
+    small = [name for name, figures in results.items() if figures["tile8"] > 0]
+    if len(results) != len(runs):
+        report(False, "monitor/cover", "not every run was counted")
+    elif not small:
+        report(False, "monitor/cover", f"no run uses {TILE_PIXELS}-pixel tiles")
+    for write, read, case, reason in CASES:
+        total = sum(results[name]["pairs"][f"{write}-{read}"][case] for name in small)
+        item = f"monitor/cover/{write}-{read}/{case}"
+        if reason is None:
+            report(total > 0, item, f"{total} over {' '.join(small) or 'no run'}")
+        else:
+            every = sum(figures["pairs"][f"{write}-{read}"][case] for figures in results.values())
+            report(every == 0, item, f"{every} over every run, never: {reason}")
+
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
