@@ -188,10 +188,11 @@ ci:
 
 -include scripts/checks.mk
 include scripts/monitor.mk
+include scripts/views.mk
 
 # the whole sign-off: every stage to GDS and the hand-off views, the sign-off
 # command, then the project's own checks on the final layout, the bench
-# monitor
+# monitor and the read-back of the hand-off views
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
@@ -201,4 +202,5 @@ signoff: finish views picture
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-monitor || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status

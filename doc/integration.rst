@@ -151,6 +151,63 @@ The block's power figure is 50.2 mW on the workload at TT (run ``full6``), and i
 
 The static IR drop of the block is 1.11% of the supply on ``VDD`` (7.77 mV, at the ``u_compound_bank0`` SRAM) and 0.89% on ``VSS`` (6.22 mV), fed at the macro's M9 pins as ideal sources. It is taken at the 50.2 mW above, so the SRAMs' double count makes it an over-estimate, and the drop with the SRAMs counted once has not been computed. The block therefore takes at most 37% of the specification's 3% per rail, and leaves at least 1.89% (13.2 mV at 0.7 V) on ``VDD`` and 2.11% on ``VSS`` for the chip grid down to the macro's M9 pins.
 
+View check
+----------
+
+``make check-views`` reads the views back after ``make views``, and ``make signoff`` runs it after the sign-off command. It holds the LEF to the frozen die, to the pin-order file (edge, order and M5 for every signal pin) and to M9 for the supply pins, and requires that the obstructions on M1 to M7 cover the bounding box of the block's wires and vias on each layer. It requires one cell with every port of the netlist and ``clk`` as its clock in each Liberty view, the netlist of the views to equal the one that sign-off read, and a ``D_NET`` in the SPEF for every net with two or more connections. The 22 nets with one connection (10 unused inputs, 4 clock nets and 8 SRAM output bits without a load) have none.
+
+It then times the Liberty cell alone in OpenSTA with the functional constraints, one corner a session, and compares the worst setup and hold slack of each port group with flat timing of the routed netlist and the sign-off SPEF at the same corner. The Liberty slacks are moved by the mean clock arrival at the block's registers, which the port budgets count from. Both sides are taken without derates, and a difference of up to 20 ps passes. On run ``full6`` the views agree with flat timing within 12.3 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - SS setup, Liberty / flat (ps)
+     - SS hold, Liberty / flat (ps)
+     - FF setup, Liberty / flat (ps)
+     - FF hold, Liberty / flat (ps)
+   * - ``in_valid``, ``in_data``
+     - 260.6 / 252.2
+     - 85.4 / 75.9
+     - 397.7 / 388.2
+     - 35.2 / 31.7
+   * - ``out_ready``
+     - 115.6 / 104.2
+     - 119.8 / 107.8
+     - 292.8 / 282.5
+     - 49.5 / 45.6
+   * - ``rst_n``
+     - 180.9 / 169.5
+     - 129.8 / 118.0
+     - 452.7 / 442.5
+     - 62.3 / 58.6
+   * - ``scan_en``, ``scan_in``
+     - 502.6 / 491.2
+     - 41.8 / 31.7
+     - 573.1 / 563.2
+     - 31.0 / 27.1
+   * - ``in_ready``
+     - 333.0 / 336.0
+     - 193.9 / 184.0
+     - 422.1 / 429.4
+     - 102.1 / 94.8
+   * - ``out_valid``, ``out_data``
+     - 289.0 / 294.5
+     - 91.3 / 79.0
+     - 395.7 / 403.2
+     - 43.5 / 36.3
+   * - input to output (``rst_n`` to ``in_ready`` and ``out_valid``)
+     - 60.3 / 55.8
+     - 259.4 / 248.9
+     - 190.9 / 188.6
+     - 133.8 / 128.3
+
+The differences have three causes. Flat timing counts each budget from the reference register's late arrival for setup and its early arrival for hold, up to 10 ps from the mean that the views use. The timing model keeps only the late clock-to-output delay and uses it for hold too, so output hold reads 7 to 12 ps better than flat. The ports have ideal slews in the views, since they were written without driving cells, which leaves 3 to 5 ps. ``scan_out`` is untimed in the functional mode.
+
+The views leave the derates out of their input check arcs. With the 5% derates of sign-off applied on both sides, input slacks from the views are 20 to 49 ps better than flat sign-off, and the input hold of ``scan_in[6]`` reads 39.5 ps from the SS view against the 3.0 ps of sign-off. A chip that is timed with the views must therefore keep at least 50 ps of hold margin at the macro's inputs, or be timed flat with the routed netlist and SPEF. Output setup from the views is 15 to 17 ps worse than flat with derates, which is safe.
+
+The check has known limits. The obstruction test compares bounding boxes per layer, so obstructions with gaps would fail it falsely. Only the functional mode is compared, since no scan-shift Liberty view is written. Only a LEF fault (two pins that trade places) has been planted by make (``make fault-views``), and a pin moved to M4 was shown to fail once by hand. Faults in the Liberty, netlist or SPEF have not been planted.
+
 Estimates
 ---------
 
