@@ -232,7 +232,7 @@ Each run also prints its counts as lines of the form ``count RUN WN-RM CASE COUN
 Results
 ~~~~~~~
 
-The figures below are from ``make check-monitor`` on commit ``4576365`` plus the uncommitted monitor files. Five runs issue samples with 8-pixel tiles: ``random,seed=1``, ``forwarding``, ``config``, ``reset`` and ``backpressure``. Every reachable case has a nonzero count over them, and every case that never occurs has a zero count in all nine runs. The counts of the forwarding run are these.
+The figures below are from ``make check-monitor`` on commit ``4576365`` with the monitor files as committed next, and ``make signoff`` of the release run ``full7`` (commit ``d7e1b59``) gave the same counts and latencies. Five runs issue samples with 8-pixel tiles: ``random,seed=1``, ``forwarding``, ``config``, ``reset`` and ``backpressure``. Every reachable case has a nonzero count over them, and every case that never occurs has a zero count in all nine runs. The counts of the forwarding run are these.
 
 .. list-table::
    :header-rows: 1

@@ -56,9 +56,9 @@ The architecture was reviewed before design work by working concrete cases throu
      - Status beats had no storage or flow control between issue and the packer. With the output stage full and five configuration writes between tiles, the status beats had nowhere to go. Holding each request in the input buffer until the packer takes it instead broke the compound loop: with the last pair of an ensemble accepted at edge 0, a status request at 1 and the next sample at 2, the sample's sum was written 9 cycles after acceptance against a limit of 6.
      - serious
      - Every status-returning beat takes a register-file slot at issue and writes its status word there through W0. The packer drains result and status slots in allocation order, and issue stalls only when the slot at the allocation pointer is busy.
-     - ``config`` and ``backpressure`` runs (status requests under a full output stage and between results), and the compound bound of the bench monitor (``monitor/compound``) in all nine testbench runs, at most 5 cycles after acceptance with backpressure cycles excluded.
+     - ``config`` and ``backpressure`` runs (status requests under a full output stage and between results), and the compound bound of the bench monitor (``monitor/compound``) in all nine testbench runs of run ``full7``, at most 5 cycles after acceptance with backpressure cycles excluded.
    * - 10
      - The straight lag write-back at edge 7 did not close with the plan's own clock allowances. 860 ps of path, 28 ps of uncertainty and 40 ps of SRAM-to-lane skew leave 13 ps for on-chip variation on clock paths of up to 300 ps, and a 5% derate on the data path alone adds 43 ps. With an ideal clock the path showed 53 ps of slack, so the miss would appear only after clock-tree synthesis.
      - serious
      - The write-back always comes from a register: the lane result register at edge 8, or the lag file's write-back register at edge 9 when the bank is read at 8. Both meet the limit of 8 cycles after the bank read. A slot is released at its write-back edge.
-     - Lag bound of the bench monitor (``monitor/lag``) in all nine testbench runs, at most 8 cycles from the bank read to the write-back, and placed timing at the slow corner.
+     - Lag bound of the bench monitor (``monitor/lag``) in all nine testbench runs of run ``full7``, at most 8 cycles from the bank read to the write-back, and placed timing at the slow corner.

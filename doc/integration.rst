@@ -60,7 +60,7 @@ Every input is driven by a cell no stronger than ``BUFx4_ASAP7_75t_L``, and ever
 Clock insertion delay
 ---------------------
 
-The chip's clock tree must balance the macro's ``clk`` pin against its own registers with the following insertion delays, from ``clk`` to the clock pins inside the macro. They are measured on the routed tree with extracted parasitics, without derates, by the project's clock check on run ``full6``.
+The chip's clock tree must balance the macro's ``clk`` pin against its own registers with the following insertion delays, from ``clk`` to the clock pins inside the macro. They are measured on the routed tree with extracted parasitics, without derates, by the project's clock check on run ``full7``.
 
 .. list-table::
    :header-rows: 1
@@ -129,13 +129,13 @@ The chip grid meets the macro's supply straps from above. The M9 straps are the 
 
 The specification gives 2.5 mW for each 256x64 SRAM and 4 mW for each 256x128 SRAM at full rate, 21.0 mW for the two compound banks and four lag banks together. These are the figures to use for the macro's SRAMs in chip-level power and IR analysis.
 
-The block's power figure is 50.2 mW on the workload at TT (run ``full6``), and it counts the SRAMs twice. The sign-off power analysis takes each SRAM's power from its Liberty view (internal power of the clock pin and leakage, 3.0 mW for every macro, 18.0 mW for the six) and then adds the per-instance figure that the limits give it (the specification's 2.5 and 4 mW, 21.0 mW for the six). Its macro group is therefore 39.0 mW, of which 18.0 mW is the Liberty views' own estimate and 21.0 mW the specification's figures. With the SRAMs counted once at the specification's figures the block takes about 32.2 mW (21.0 mW of SRAMs and 11.2 mW of standard cells, of which 2.7 mW is the clock network, 2.9 mW the flip-flops and 5.5 mW the combinational logic).
+The block's power figure is 50.2 mW on the workload at TT (run ``full7``), and it counts the SRAMs twice. The sign-off power analysis takes each SRAM's power from its Liberty view (internal power of the clock pin and leakage, 3.0 mW for every macro, 18.0 mW for the six) and then adds the per-instance figure that the limits give it (the specification's 2.5 and 4 mW, 21.0 mW for the six). Its macro group is therefore 39.0 mW, of which 18.0 mW is the Liberty views' own estimate and 21.0 mW the specification's figures. With the SRAMs counted once at the specification's figures the block takes about 32.2 mW (21.0 mW of SRAMs and 11.2 mW of standard cells, of which 2.7 mW is the clock network, 2.9 mW the flip-flops and 5.5 mW the combinational logic).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power at TT on the workload (run ``full6``)
+     - Power at TT on the workload (run ``full7``)
    * - clock network
      - 2.75 mW
    * - flip-flops
@@ -156,7 +156,7 @@ View check
 
 ``make check-views`` reads the views back after ``make views``, and ``make signoff`` runs it after the sign-off command. It holds the LEF to the frozen die, to the pin-order file (edge, order and M5 for every signal pin) and to M9 for the supply pins, and requires that the obstructions on M1 to M7 cover the bounding box of the block's wires and vias on each layer. It requires one cell with every port of the netlist and ``clk`` as its clock in each Liberty view, the netlist of the views to equal the one that sign-off read, and a ``D_NET`` in the SPEF for every net with two or more connections. The 22 nets with one connection (10 unused inputs, 4 clock nets and 8 SRAM output bits without a load) have none.
 
-It then times the Liberty cell alone in OpenSTA with the functional constraints, one corner a session, and compares the worst setup and hold slack of each port group with flat timing of the routed netlist and the sign-off SPEF at the same corner. The Liberty slacks are moved by the mean clock arrival at the block's registers, which the port budgets count from. Both sides are taken without derates, and a difference of up to 20 ps passes. On run ``full6`` the views agree with flat timing within 12.3 ps:
+It then times the Liberty cell alone in OpenSTA with the functional constraints, one corner a session, and compares the worst setup and hold slack of each port group with flat timing of the routed netlist and the sign-off SPEF at the same corner. The Liberty slacks are moved by the mean clock arrival at the block's registers, which the port budgets count from. Both sides are taken without derates, and a difference of up to 20 ps passes. On run ``full7`` the views agree with flat timing within 12.3 ps:
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,7 @@ Since the freeze the die and core are fixed. ``scripts/outline.tcl`` holds them,
    * - die
      - 217.566 x 122.580 um
 
-The macro row and the pin rows are derived from the core, so they stand where the frozen outline puts them. With the outline taken from ``scripts/outline.tcl`` in place of the computed one, the floorplan database of commit ``48d3faa`` and its successor was bit-identical to that of run ``full6`` (the same SHA-256).
+The macro row and the pin rows are derived from the core, so they stand where the frozen outline puts them. With the outline taken from ``scripts/outline.tcl`` in place of the computed one, run ``full7`` built a floorplan database bit-identical to that of run ``full6`` (the same SHA-256), and so were the databases of every later stage.
 
 Macro row
 ---------
