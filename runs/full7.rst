@@ -172,4 +172,9 @@ The own checks ran in the release run's ``make signoff`` and passed with the fig
 Not run
 -------
 
-The fault targets of the own checks, the bench monitor and the view check were not rerun on ``full7``; they ran on ``full6`` and on the sources of commits ``74caba8`` and ``d1c283a`` (``doc/checks.rst`` and the integration notes give their lines). The SRAM paths, power and IR drop rest on typical-only SRAM views. No drop analysis was run with the SRAMs counted once.
+After the release run the fault targets ran on the ``full7`` build: ``fault-views``, ``fault-monitor`` (bound, compound and cover), and ``fault-xprop``, ``fault-vt``, ``fault-clock`` and ``fault-outline`` of the own checks passed, each with its check failing on the planted input. ``fault-scan`` could not plant its fault on the final database: a flop output there feeds several hold buffers, and the tracer of ``scripts/plant_fault.tcl`` followed the one that leads into functional logic, so it stopped after 51 flops of chain 3 (``chain 3 ends after 51 flops``). The tracer now searches the whole buffer tree of each output. With it, ``fault-scan`` on the ``full7`` database gave::
+
+    FAIL scan/chain3 28 of 48 bits wrong after 812 edges, first at bit 0
+    pass fault-scan the check failed with 'FAIL scan/chain3'
+
+The fix changes no stage input and no check, only the planting of the fault. The SRAM paths, power and IR drop rest on typical-only SRAM views. No drop analysis was run with the SRAMs counted once.

@@ -21,20 +21,25 @@ switch $fault {
 
   scan {
     # chain 3 skips one flip-flop: flop 400 takes its scan input from flop 398
+    # A flop output can feed several hold buffers, and only one of them
+    # leads on to the next scan input, so the buffer tree is searched whole.
     set net [[$block findBTerm "scan_in\[3\]"] getNet]
     set chain {}
     while {$net ne "NULL" && [llength $chain] < 400} {
       set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI"} {
-          lappend chain $inst
-          set next [[$inst findITerm QN] getNet]
-          break
-        }
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-          set next [[$inst findITerm Y] getNet]
+      set queue [list $net]
+      while {[llength $queue] && $next eq "NULL"} {
+        set queue [lassign $queue search]
+        foreach iterm [$search getITerms] {
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend chain $inst
+            set next [[$inst findITerm QN] getNet]
+            break
+          }
+          if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+            lappend queue [[$inst findITerm Y] getNet]
+          }
         }
       }
       set net $next
