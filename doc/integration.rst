@@ -129,27 +129,25 @@ The chip grid meets the macro's supply straps from above. The M9 straps are the 
 
 The specification gives 2.5 mW for each 256x64 SRAM and 4 mW for each 256x128 SRAM at full rate, 21.0 mW for the two compound banks and four lag banks together. These are the figures to use for the macro's SRAMs in chip-level power and IR analysis.
 
-The block's power figure is 50.2 mW on the workload at TT (run ``full7``), and it counts the SRAMs twice. The sign-off power analysis takes each SRAM's power from its Liberty view (internal power of the clock pin and leakage, 3.0 mW for every macro, 18.0 mW for the six) and then adds the per-instance figure that the limits give it (the specification's 2.5 and 4 mW, 21.0 mW for the six). Its macro group is therefore 39.0 mW, of which 18.0 mW is the Liberty views' own estimate and 21.0 mW the specification's figures. With the SRAMs counted once at the specification's figures the block takes about 32.2 mW (21.0 mW of SRAMs and 11.2 mW of standard cells, of which 2.7 mW is the clock network, 2.9 mW the flip-flops and 5.5 mW the combinational logic).
+The block's power figure is 33.2 mW on the workload at TT (sign-off run ``record11`` on the release 1.0 layout, with the locked SRAM figures of release 1.1). The sign-off power analysis takes each SRAM's power from its Liberty view (internal power of the clock pin and leakage, 3.0 mW for every macro) and adds the per-instance figure of the locked limits to it: 1.0 mW for each 256x128 SRAM, which brings it to the specification's 4 mW, and nothing for each 256x64 SRAM. The analysis accepts only additions above zero, so each 256x64 SRAM stays at its Liberty view's 3.0 mW, 0.5 mW above the specification's 2.5 mW. The six SRAMs therefore count 22.0 mW against the specification's 21.0 mW, and the block's figure and its IR drop are conservative by that 1.0 mW. Release 1.0 was signed off (run ``full7``) with the specification's figures added on top of the Liberty power, which counted the SRAMs twice (50.2 mW).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power at TT on the workload (run ``full7``)
+     - Power at TT on the workload (run ``record11``)
    * - clock network
      - 2.75 mW
    * - flip-flops
      - 2.91 mW
    * - combinational logic
      - 5.50 mW
-   * - six SRAMs, Liberty views
-     - 18.04 mW
-   * - six SRAMs, specification's figures added
-     - 21.00 mW
+   * - six SRAMs (Liberty views, 256x128 raised to the specification's 4 mW)
+     - 22.04 mW
    * - total as signed off
-     - 50.21 mW
+     - 33.21 mW
 
-The static IR drop of the block is 1.11% of the supply on ``VDD`` (7.77 mV, at the ``u_compound_bank0`` SRAM) and 0.89% on ``VSS`` (6.22 mV), fed at the macro's M9 pins as ideal sources. It is taken at the 50.2 mW above, so the SRAMs' double count makes it an over-estimate, and the drop with the SRAMs counted once has not been computed. The block therefore takes at most 37% of the specification's 3% per rail, and leaves at least 1.89% (13.2 mV at 0.7 V) on ``VDD`` and 2.11% on ``VSS`` for the chip grid down to the macro's M9 pins.
+The static IR drop of the block is 0.88% of the supply on ``VDD`` (6.13 mV, at the SRAM clock buffer near (21.7, 44.0) um) and 0.82% on ``VSS`` (5.71 mV), fed at the macro's M9 pins as ideal sources (run ``record11``). It is taken at the 33.2 mW above, so it is conservative by the SRAMs' extra 1.0 mW. The block takes at most 30% of the specification's 3% per rail, and leaves at least 2.12% (14.9 mV at 0.7 V) on ``VDD`` and 2.18% on ``VSS`` for the chip grid down to the macro's M9 pins.
 
 View check
 ----------

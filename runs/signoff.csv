@@ -7,7 +7,7 @@ jewelry_cfm,excepted_endpoints,0
 jewelry_cfm,exceptions,1
 jewelry_cfm,hold_slack_ns,0.001929
 jewelry_cfm,period_ns,0.941
-jewelry_cfm,power_mw,50.2054
+jewelry_cfm,power_mw,33.2054
 jewelry_cfm,setup_slack_ns,0.005168
 jewelry_cfm,synth_cells,46313
 jewelry_cfm,timed_endpoints,27700

@@ -10,8 +10,10 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram_256x128 = 4.0
+# added to each SRAM's Liberty power, which is 3.0 mW per macro at 941 ps:
+# 4 mW per 256x128 as specified; each 256x64 stays at 3.0 mW, 0.5 mW above
+# the specified 2.5 mW, because the check takes only additions above zero
+macro_mw.fakeram_256x128 = 1.0
 
 [[timing.clock]]
 name = "clk"
