@@ -179,28 +179,61 @@ A fault run is meaningful only where the check passes on the clean input. ``faul
 Bench monitor
 -------------
 
-The bench monitor measures the register-file forwarding and the two bank loops of the RTL while the project's own testbench runs. It is not one of the five checks above. It reads the sources named in ``design.json`` rather than a flow build, and it is run alone with ``make check-monitor``, defined in the monitor fragment of the scripts folder. The testbench and the RTL are used unchanged. A monitor module is bound into ``jewelry_cfm`` with ``bind`` and reads only signals of the design, because the sign-off bench may not reach inside the design.
+The bench monitor measures the register-file forwarding and the two bank loops of the RTL while the project's own testbench runs. It is not one of the five checks above. It reads the sources named in a design description (``design.json`` by default) rather than a flow build, and it is run alone with ``make check-monitor``, defined in the monitor fragment of the scripts folder. The testbench and the RTL are used unchanged. A monitor module is bound into ``jewelry_cfm`` with ``bind`` and reads only signals of the design, because the sign-off bench may not reach inside the design.
 
-The check builds ``cfm_tb``, the reference model and the RTL files of ``design.json`` with Verilator (``--binary --timing --assert``), so the schedule assertions of the RTL are live as well. It then runs every plusargs entry of the bench in ``design.json``, with ``+period_ns=0.941`` added last. Two models are supplied for the build. The kit's SRAM model ORs each write into the old word, so a copy with a plain write is made under ``build/monitor``. The kit's clock-gate cell has no model that Verilator can read, so a latch model of ``ICGx1_ASAP7_75t_L`` is used. The build takes 110 to 160 s on two cores, depending on the load of the machine, and the nine runs together about 1 s. The build is reused while the sources and the command are unchanged, so a repeated check takes a few seconds. ``make fault-monitor`` builds the faulty copy once and takes about 3 minutes.
+The check builds the bench top (``cfm_tb``), the reference model and the RTL files of the design description with Verilator (``--binary --timing --assert``), so the schedule assertions of the RTL are live as well. It then runs every plusargs entry of the description's bench, with the clock period of the description (``+period_ns=0.941``) added last. Two models are supplied for the build. The kit's SRAM model ORs each write into the old word, so a copy with a plain write is made under ``build/monitor``. The kit's clock-gate cell has no model that Verilator can read, so a latch model of ``ICGx1_ASAP7_75t_L`` is used. The build takes 170 to 220 s on two cores, depending on the load of the machine, and the nine runs together about 1.5 s. The build is reused while the sources and the command are unchanged, so a repeated check takes a few seconds. ``make fault-monitor`` builds four faulty copies and takes about 13 minutes.
 
 .. list-table::
    :header-rows: 1
 
    * - Variable
      - Meaning
+   * - ``MONITOR_DESIGN``
+     - design description with the RTL files, the bench and its plusargs, ``design.json`` by default
    * - ``MONITOR_RTL``
-     - folder of the RTL files, ``rtl`` by default
+     - folder that replaces the one of the description's RTL files, none by default
    * - ``MONITOR_RUNS``
      - names of the runs to keep (``test=random,seed=1``), all runs by default
    * - ``MONITOR_BUILD``
      - build and log folder, ``build/monitor/bench`` by default
+   * - ``MONITOR_LOG``
+     - log of the check, ``check.log`` in the build folder by default
+   * - ``MONITOR_COMPOUND_LIMIT``, ``MONITOR_LAG_LIMIT``
+     - the two loop limits in cycles, 5 and 8 by default
+   * - ``MONITOR_COMPOUND_CUT``, ``MONITOR_LAG_CUT``
+     - the limits of the two fault targets that cut a bound, 4 and 7 by default
 
 Loop bounds
 ~~~~~~~~~~~
 
-A sample is accepted at an edge at which ``in_valid`` and ``in_ready`` are high. The monitor keeps the accepted beats in order, and every issue of the input unit takes the oldest one. A sample issued below the final angle must then be written into compound bank p mod 2 at word p div 2. The write is taken at the pins of the SRAM macro (``ce_in`` and ``we_in`` high), in order for each bank and with the word compared. Its latency is the number of edges from acceptance to the write. The specification states the limit of 6 cycles for operation without backpressure, so every edge of that interval at which ``in_ready`` or ``out_ready`` is low is subtracted. The raw latency is printed as well, and so is the largest raw latency over the samples whose interval had no such edge. A sample at the final angle is not written back and is only counted.
+A sample is accepted at an edge at which ``in_valid`` and ``in_ready`` are high. The monitor keeps the accepted beats in order, and every issue of the input unit takes the oldest one. A sample issued below the final angle must then be written into compound bank p mod 2 at word p div 2. The write is taken at the pins of the SRAM macro (``ce_in`` and ``we_in`` high), in order for each bank and with the word compared. Its raw latency is the number of edges from acceptance to the write. A sample at the final angle is not written back and is only counted.
+
+The requirement's limit of 6 cycles holds without backpressure, and with 20 entries the specification derives a bound of 5 (Compound banks), which is the limit that the monitor holds. Both hold without backpressure, so the edges of output backpressure are left out of the judged latency, and every stall of the engine itself counts. Output backpressure is an edge at which ``out_valid`` is high and ``out_ready`` low, so a beat is refused. It reaches the input side only through the register file. While the output stage is full the packer takes no slot, result and status slots stay busy, and a beat that needs one waits at the head of the input buffer. After ``out_ready`` rises the output stage and the packer queue drain, and the beat waits for a few more edges, the drain. Without backpressure the packer takes every result or status slot within 6 edges of its allocation (Jewelry-CFM specification, Release timing and depth), so a slot that is older is held by backpressure.
+
+An edge is left out of a sample's latency when it lies from the sample's acceptance up to its issue (the acceptance edge included, the issue edge not), and the beat at the head of the input buffer cannot issue at it only because the slot at the allocation pointer is a result or status slot allocated more than 6 edges before. It is a backpressure edge if a beat is refused at it, and a drain edge otherwise. An edge at which the head beat also meets the idle cycle of an odd pass counts as a stall of the engine. No edge after the issue is left out, because the path from issue to compound write does not depend on the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - raw
+     - edges from acceptance to the compound write
+   * - with drains
+     - raw latency less the backpressure edges
+   * - judged
+     - raw latency less the backpressure and drain edges, held to the limit
+   * - without backpressure
+     - largest raw latency over the samples with neither kind of edge
+
+Two counts keep the definition from hiding a stall. A result or status slot that the packer takes more than 6 edges after its allocation must follow a refused beat, or be taken at the edge after another such slot (``monitor/held``). A wait at the head of the input buffer for any other busy slot is a slot wait of the engine.
 
 Every read at the pins of a lag macro for a pair below the final frame is matched to the next write of the same word into the same macro, and the latency is the number of edges between them. Nothing is subtracted, because the specification states that the limit of 8 cycles holds with or without backpressure. A final-frame pair has no write-back, and a pair of frame 0 or a hit writes back without a read, so neither is measured. The four lag macros are matched separately and the reads are counted once per pair. A reset discards the beats, samples and reads in flight, and these are counted as dropped.
+
+Hazards ruled out by the depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two cases that the specification allows at smaller depths cannot occur with 20 entries, and the monitor counts them so that an occurrence fails the check. A slot wait is the ingredient of the 6-cycle case of Compound banks, and a fill or status word written into a slot at the edge of a stored operand read of that slot is the case of Release timing and depth. The monitor also prints how close each came. The slack of a write-back slot is the number of edges from its release to the next allocation of the slot, and the margin of a fill is the number of edges from the last stored operand read of the slot to the fill. The derivation gives a slack of at least 2 (release at I+8, next allocation at I+10) and a margin of at least 2 (read at I+9, fill at I+11).
 
 Forwarding pairs
 ~~~~~~~~~~~~~~~~
@@ -219,20 +252,26 @@ An R0 and R1 read is an operand load of a pair above frame 0. An R2 read is ever
    * - ``monitor/run/RUN``
      - the run exits normally and its last line is ``BENCH PASS``, with no ``BENCH FAIL``, ``%Error`` or failed assertion
    * - ``monitor/compound/RUN``
-     - at least one sample is measured, the largest latency is at most 6, and no sample is left without its write or write without its sample
+     - at least one sample is measured, the largest judged latency is at most the compound limit (5), and no sample is left without its write or write without its sample
    * - ``monitor/lag/RUN``
      - at least one read is measured, the largest latency is at most 8, and no read is left without its write-back
+   * - ``monitor/held/RUN``
+     - every result or status slot taken more than 6 edges after its allocation follows a refused beat or is taken right behind another such slot
    * - ``monitor/ports/RUN``
      - issue follows acceptance, every read takes exactly one slot, a forward comes with a W2 and W3 write into that slot, and no stored read meets a W2 and W3 write into its slot
+   * - ``monitor/never/slot-wait``
+     - no slot wait of the engine in any run
+   * - ``monitor/never/fill-meets-read``
+     - no fill or status word at the edge of a stored operand read of its slot in any run
    * - ``monitor/cover/WN-RM/CASE``
      - a reachable case has a nonzero count summed over the runs that issue a sample with 8-pixel tiles, and a case that never occurs has a zero count in every run
 
-Each run also prints its counts as lines of the form ``count RUN WN-RM CASE COUNT``, with ``same`` for forwarded and ``stored`` for the other case, and ``count RUN tile8 ISSUES`` for its sample issues with 8-pixel tiles. The check fails if a count or a figure cannot be read from a run.
+Each run also prints its counts as lines of the form ``count RUN WN-RM CASE COUNT``, with ``same`` for forwarded and ``stored`` for the other case, ``count RUN tile8 ISSUES`` for its sample issues with 8-pixel tiles, and ``count RUN slot-wait COUNT`` and ``count RUN fill-meets-read COUNT`` for the two hazards. Lines starting with ``note: largest compound figure`` give the largest judged, with-drains and raw compound figures, the run and, for the first two, the acceptance edge of the sample. The check fails if a count or a figure cannot be read from a run.
 
 Results
 ~~~~~~~
 
-The figures below are from ``make check-monitor`` on commit ``4576365`` with the monitor files as committed next, and ``make signoff`` of the release run ``full7`` (commit ``d7e1b59``) gave the same counts and latencies. Five runs issue samples with 8-pixel tiles: ``random,seed=1``, ``forwarding``, ``config``, ``reset`` and ``backpressure``. Every reachable case has a nonzero count over them, and every case that never occurs has a zero count in all nine runs. The counts of the forwarding run are these.
+The figures below are from ``make check-monitor`` on the working tree of commit ``a2bd26d`` with the monitor changes of release 1.1 (monitor files, monitor fragment and documents, RTL and testbench unchanged). The counts and the lag latencies are those of release 1.0, from commit ``4576365`` and the release run ``full7`` (commit ``d7e1b59``). Five runs issue samples with 8-pixel tiles: ``random,seed=1``, ``forwarding``, ``config``, ``reset`` and ``backpressure``. Every reachable case has a nonzero count over them, and every case that never occurs has a zero count in all nine runs. The counts of the forwarding run are these.
 
 .. list-table::
    :header-rows: 1
@@ -292,14 +331,15 @@ The figures below are from ``make check-monitor`` on commit ``4576365`` with the
      - 0
      - 0
 
-The largest latencies of each run are given in cycles. The compound figure excludes backpressure cycles. The raw figure does not, and the figure without backpressure is the largest raw latency over samples whose interval had no backpressure cycle.
+The largest latencies of each run are given in cycles, with the compound figures as defined under Loop bounds.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Samples
-     - Compound
+     - Judged
+     - With drains
      - Raw
      - Without backpressure
      - Lag reads
@@ -309,24 +349,28 @@ The largest latencies of each run are given in cycles. The compound figure exclu
      - 4
      - 4
      - 4
+     - 4
      - 21,504
      - 7
    * - ``random,seed=1``
      - 14,982
-     - 4
      - 5
-     - 4
+     - 5
+     - 5
+     - 5
      - 3,740
      - 8
    * - ``random,seed=2``
      - 16,186
-     - 4
      - 5
-     - 4
+     - 5
+     - 5
+     - 5
      - 3,956
      - 8
    * - ``random,seed=3``
      - 18,919
+     - 5
      - 5
      - 5
      - 5
@@ -337,20 +381,23 @@ The largest latencies of each run are given in cycles. The compound figure exclu
      - 4
      - 4
      - 4
+     - 4
      - 432
      - 8
    * - ``limits``
      - 72,772
-     - 4
      - 5
-     - 4
+     - 5
+     - 5
+     - 5
      - 15,498
      - 7
    * - ``config``
      - 1,804
-     - 4
      - 5
-     - 4
+     - 5
+     - 5
+     - 5
      - 1,659
      - 8
    * - ``reset``
@@ -358,24 +405,28 @@ The largest latencies of each run are given in cycles. The compound figure exclu
      - 4
      - 4
      - 4
+     - 4
      - 367
      - 7
    * - ``backpressure``
      - 2,440
-     - 4
+     - 5
+     - 6
      - 50
-     - 4
+     - 5
      - 1,246
      - 8
 
-No sample or read was left without its write. The ``reset`` run dropped 10 lag reads at its resets. The largest compound latency seen is 5, one below the limit. The case of the specification's derivation that reaches edge 6 (a slot wait of the beat ahead and the idle cycle of an odd pass together) does not occur in these runs. The fill of a new occupant at the same edge as a stored operand read of its slot, which the specification (Release timing and depth) allows, does not occur either.
+No sample or read was left without its write. The ``reset`` run dropped 10 lag reads at its resets. The largest judged compound figure is 5, one below the limit, which is the largest that 20 entries allow (Jewelry-CFM specification, Compound banks). The largest figure with the drains included is 6, in the ``backpressure`` run. There a sample accepted at edge 6228 stood behind a status beat that waited 13 edges for its slot, 11 of them with a beat refused and 2 in the drain after ``out_ready`` rose. The status beat issued at edge 6241 and the sample at 6242, and the sum was written at 6245 from the bank's write register, 17 edges after acceptance (judged 4). Counting the edges with ``out_ready`` low after the acceptance edge instead gives 7 for this sample, because the wait at the acceptance edge itself is then counted against the engine.
 
-Note that subtracting the edges with ``in_ready`` low also removes the stalls of the engine itself, because a beat that waits for a slot fills the input buffer and lowers ``in_ready``. The limit of 6 includes one such wait. The compound item therefore cannot tell an engine stall from backpressure, and a compound write up to three cycles late still passes it on the ``workload`` run (largest latency 6 with three cycles added). The fault below adds four. Subtracting only the edges with ``out_ready`` low is not enough either. In the ``backpressure`` run a sample was accepted behind a status beat that waited for its slot, and the status beat issued only two edges after ``out_ready`` rose, when the packer had taken the beat ahead. The sample was written 17 edges after acceptance, 10 of them with ``out_ready`` low, which leaves 7.
+No slot wait and no fill at the edge of a stored read of its slot occurred in any run. The smallest slack of a write-back slot was 2 edges and the smallest margin of a fill behind a stored operand read 2 edges, both as derived. Every result or status slot that the packer kept past 6 edges followed a refused beat or another such slot (597 in the ``backpressure`` run, none in ``workload``, ``limits`` and ``reset``).
+
+Because only edges held by output backpressure are left out, the judged figure of a run without backpressure is its raw figure. On the ``workload`` run, a copy of the RTL with the compound write two or three cycles late (the patch of the compound fault with fewer registers, built by hand, not by a make target) reached 6, which passed the limit of 6 that the monitor then held and fails the limit of 5 that it holds now. Four cycles late give 8 (``fault-monitor-compound``).
 
 Monitor fault runs
 ~~~~~~~~~~~~~~~~~~
 
-``make fault-monitor`` runs the three fault targets. Each passes only if the check fails with the expected line. The fault logs are kept under ``build/monitor/faults``.
+``make fault-monitor`` runs the seven fault targets. Each passes only if the check fails with the expected line. The fault logs are kept under ``build/monitor/faults``.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +443,18 @@ Monitor fault runs
    * - ``fault-monitor-cover``
      - the three random runs alone, without the forwarding run
      - ``FAIL monitor/cover/W2-R0/same``
+   * - ``fault-monitor-compound-limit``
+     - the clean RTL and every run, with the compound limit taken as 4
+     - ``FAIL monitor/compound/``
+   * - ``fault-monitor-lag-limit``
+     - the clean RTL and every run, with the lag limit taken as 7
+     - ``FAIL monitor/lag/``
+   * - ``fault-monitor-never``
+     - a copy of the RTL with 16 entries (8 slots)
+     - ``FAIL monitor/never/slot-wait``
+   * - ``fault-monitor-held``
+     - a copy of the RTL whose packer takes a result only from its slot, one edge after the forward
+     - ``FAIL monitor/held/``
 
 With the late write-back every testbench run still ends with ``BENCH PASS``, and all nine fail the lag bound.
 
@@ -405,7 +468,7 @@ With the compound write four cycles late the ``workload`` run still ends with ``
 
 .. code-block:: text
 
-   FAIL monitor/compound/test=workload max 8 limit 6 samples 172032 raw 8 out_only 8 clean 172032 clean_max 8 lost 0 unexpected 0 final_angle 24576
+   FAIL monitor/compound/test=workload max 8 limit 5 samples 172032 with_drains 8 raw 8 clean 172032 clean_max 8 lost 0 unexpected 0 final_angle 24576
    pass fault-monitor-compound the check failed with 'FAIL monitor/compound/'
 
 Of the random runs only ``random,seed=1`` issues samples with 8-pixel tiles, and it never hits a write-back slot.
@@ -417,3 +480,35 @@ Of the random runs only ``random,seed=1`` issues samples with 8-pixel tiles, and
    FAIL monitor/cover/W3-R1/same 0 over test=random,seed=1
    FAIL monitor/cover/W3-R1/stored 0 over test=random,seed=1
    pass fault-monitor-cover the check failed with 'FAIL monitor/cover/W2-R0/same'
+
+With the lag limit taken as 7, the six runs that reach 8 fail, among them the three random runs.
+
+.. code-block:: text
+
+   FAIL monitor/lag/test=random,seed=1 max 8 limit 7 reads 3740 lost 0 final_frame 590 dropped_by_reset 0
+   FAIL monitor/lag/test=forwarding max 8 limit 7 reads 432 lost 0 final_frame 182 dropped_by_reset 0
+   pass fault-monitor-lag-limit the check failed with 'FAIL monitor/lag/'
+
+With the compound limit taken as 4, one below the bound of 5 that 20 entries allow and the runs reach, six runs fail. The requirement's 6 cut by one is the bound itself, so that cut cannot fail on the clean RTL.
+
+.. code-block:: text
+
+   FAIL monitor/compound/test=random,seed=1 max 5 limit 4 samples 14982 with_drains 5 raw 5 clean 14980 clean_max 5 lost 0 unexpected 0 final_angle 4920
+   FAIL monitor/compound/test=backpressure max 5 limit 4 samples 2440 with_drains 6 raw 50 clean 2436 clean_max 5 lost 0 unexpected 0 final_angle 2174
+   pass fault-monitor-compound-limit the check failed with 'FAIL monitor/compound/'
+
+With 16 entries every testbench run still ends with ``BENCH PASS``. Slot waits occur in six runs, and the forwarding run has three fills at the edge of a stored read of their slot, the case that the specification derives for 8 slots. The largest judged compound figure stays at 5 in these runs, so the case of edge 6 is not reached with 16 entries either.
+
+.. code-block:: text
+
+   FAIL monitor/never/slot-wait 164 over every run, writeback_slack 1, never: ...
+   FAIL monitor/never/fill-meets-read 3 over every run, fill_margin 0, never: ...
+   pass fault-monitor-never the check failed with 'FAIL monitor/never/slot-wait'
+
+With the late take the ``workload`` and ``config`` runs fail their exact latency checks, and the other seven fail ``monitor/held``, because results are kept past 6 edges without a refused beat.
+
+.. code-block:: text
+
+   FAIL monitor/held/test=limits unexcused 5 held 1566 refused 0 holds 0 drain 0
+   FAIL monitor/held/test=forwarding unexcused 119 held 596 refused 66 holds 0 drain 0
+   pass fault-monitor-held the check failed with 'FAIL monitor/held/'

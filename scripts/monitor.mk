@@ -2,17 +2,25 @@ MONITOR_DIR := build/monitor
 MONITOR_PYTHON ?= python3
 MONITOR_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 MONITOR_BUILD ?= $(MONITOR_DIR)/bench
-MONITOR_RTL ?= rtl
+MONITOR_LOG ?= $(MONITOR_BUILD)/check.log
+MONITOR_DESIGN ?= design.json
+MONITOR_RTL ?=
 MONITOR_RUNS ?=
+MONITOR_COMPOUND_LIMIT ?= 5
+MONITOR_LAG_LIMIT ?= 8
+MONITOR_COMPOUND_CUT ?= 4
+MONITOR_LAG_CUT ?= 7
 monitor_comma := ,
 
-.PHONY: check-monitor fault-monitor fault-monitor-bound fault-monitor-compound fault-monitor-cover
+.PHONY: check-monitor fault-monitor fault-monitor-bound fault-monitor-compound fault-monitor-cover \
+  fault-monitor-compound-limit fault-monitor-lag-limit fault-monitor-never fault-monitor-held
 
-# the bench of design.json with the monitor bound into the design, every run
+# the bench of the design description with the monitor bound into the design, every run
 check-monitor:
 	@mkdir -p $(MONITOR_DIR)
-	@scripts/run_check.sh monitor $(MONITOR_BUILD)/check.log $(MONITOR_PYTHON) tests/monitor/run_monitor.py \
-	  --build $(MONITOR_BUILD) --rtl $(MONITOR_RTL) --only "$(MONITOR_RUNS)"
+	@scripts/run_check.sh monitor $(MONITOR_LOG) $(MONITOR_PYTHON) tests/monitor/run_monitor.py \
+	  --build $(MONITOR_BUILD) --design $(MONITOR_DESIGN) --rtl "$(MONITOR_RTL)" --only "$(MONITOR_RUNS)" \
+	  --compound-limit $(MONITOR_COMPOUND_LIMIT) --lag-limit $(MONITOR_LAG_LIMIT)
 
 # Each fault target runs the check on bad input and passes only if the check
 # fails with the expected line.
@@ -30,7 +38,8 @@ define monitor_expect_failure
 endef
 
 fault-monitor:
-	@status=0; for fault in fault-monitor-bound fault-monitor-compound fault-monitor-cover; do $(MONITOR_MAKE) $$fault || status=1; done; \
+	@status=0; for fault in fault-monitor-bound fault-monitor-compound fault-monitor-cover \
+	  fault-monitor-compound-limit fault-monitor-lag-limit fault-monitor-never fault-monitor-held; do $(MONITOR_MAKE) $$fault || status=1; done; \
 	  exit $$status
 
 # a copy of the RTL with the lag write-back registered once more
@@ -52,5 +61,31 @@ fault-monitor-compound:
 
 # the random runs alone, without the forwarding run
 fault-monitor-cover:
-	$(call monitor_expect_failure,check-monitor \
+	$(call monitor_expect_failure,check-monitor MONITOR_LOG=$(MONITOR_DIR)/faults/cover.check.log \
 	  MONITOR_RUNS="test=random$(monitor_comma)seed=1 test=random$(monitor_comma)seed=2 test=random$(monitor_comma)seed=3",monitor-cover,FAIL monitor/cover/W2-R0/same)
+
+# each bound cut by one, on the clean RTL and every run
+fault-monitor-compound-limit:
+	$(call monitor_expect_failure,check-monitor MONITOR_COMPOUND_LIMIT=$(MONITOR_COMPOUND_CUT) \
+	  MONITOR_LOG=$(MONITOR_DIR)/faults/compound-limit.check.log,monitor-compound-limit,FAIL monitor/compound/)
+
+fault-monitor-lag-limit:
+	$(call monitor_expect_failure,check-monitor MONITOR_LAG_LIMIT=$(MONITOR_LAG_CUT) \
+	  MONITOR_LOG=$(MONITOR_DIR)/faults/lag-limit.check.log,monitor-lag-limit,FAIL monitor/lag/)
+
+# A copy of the RTL with 16 entries, where a slot can come round before its
+# write-back and a fill can meet a stored read of its slot.
+fault-monitor-never:
+	@rm -rf $(MONITOR_DIR)/faults/never_rtl && mkdir -p $(MONITOR_DIR)/faults/never_rtl
+	@cp rtl/*.sv $(MONITOR_DIR)/faults/never_rtl/
+	@patch -s -d $(MONITOR_DIR)/faults/never_rtl < tests/monitor/lag_entries_16.patch
+	$(call monitor_expect_failure,check-monitor MONITOR_RTL=$(MONITOR_DIR)/faults/never_rtl \
+	  MONITOR_BUILD=$(MONITOR_DIR)/faults/never,monitor-never,FAIL monitor/never/slot-wait)
+
+# a copy of the RTL whose packer takes a result one edge after it is written
+fault-monitor-held:
+	@rm -rf $(MONITOR_DIR)/faults/held_rtl && mkdir -p $(MONITOR_DIR)/faults/held_rtl
+	@cp rtl/*.sv $(MONITOR_DIR)/faults/held_rtl/
+	@patch -s -d $(MONITOR_DIR)/faults/held_rtl < tests/monitor/packer_take_late.patch
+	$(call monitor_expect_failure,check-monitor MONITOR_RTL=$(MONITOR_DIR)/faults/held_rtl \
+	  MONITOR_BUILD=$(MONITOR_DIR)/faults/held,monitor-held,FAIL monitor/held/)

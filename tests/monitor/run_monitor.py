@@ -18,6 +18,15 @@ COMPOUND_LIMIT = 6
 LAG_LIMIT = 8
 TILE_PIXELS = 8
 
+# (count, item, closest approach, reason it never occurs with 10 slots)
+NEVER = [
+    ("waits", "slot-wait", "writeback_slack",
+     "a slot comes round 10 allocations later, after its write-back (I+8 at the latest) and, without "
+     "backpressure, after its packer take (I+6 at the latest)"),
+    ("fill_meets_read", "fill-meets-read", "fill_margin",
+     "the last hit on a slot allocated at I reads it at I+9, and its next occupant fills it at I+11 at the earliest"),
+]
+
 # (write port, read port, case): reachable, or the reason it never occurs
 CASES = [
     ("W2", "R0", "same", None),
@@ -74,31 +83,47 @@ def read_monitor(log):
             write, read = words[2], words[3]
             counts = parse_counts(" ".join(words[4:]))
             figures["pairs"][f"{write}-{read}"] = counts
-        elif words[1] in ("compound", "lag", "ports"):
+        elif words[1] in ("compound", "lag", "slots", "ports"):
             figures[words[1]] = parse_counts(" ".join(words[2:]))
     return figures
 
 
 def check_figures(figures):
-    for key in ("tile8", "compound", "lag", "ports"):
+    for key in ("tile8", "compound", "lag", "slots", "ports"):
         if key not in figures:
             return f"no '{key}' line"
     for write, read, case, _ in CASES:
         if case not in figures["pairs"].get(f"{write}-{read}", {}):
             return f"no count of {write}-{read} {case}"
-    for key in ("samples", "max", "raw", "out", "clean", "clean_max", "lost", "unexpected", "final"):
-        if key not in figures["compound"]:
-            return f"no compound '{key}'"
-    for key in ("reads", "max", "lost", "final"):
-        if key not in figures["lag"]:
-            return f"no lag '{key}'"
+    wanted = {
+        "compound": ("samples", "max", "max_at", "drains", "drains_at", "raw", "clean", "clean_max", "lost",
+                     "unexpected", "final"),
+        "lag": ("reads", "max", "lost", "final", "dropped"),
+        "slots": ("waits", "refused", "refused_holds", "drain_holds", "held", "unexcused", "writeback_slack",
+                  "fill_margin", "fill_meets_read"),
+        "ports": ("errors", "order"),
+    }
+    for line, keys in wanted.items():
+        for key in keys:
+            if key not in figures[line]:
+                return f"no {line} '{key}'"
     return None
+
+
+def rtl_paths(files, folder):
+    if not folder:
+        return list(files)
+    home = os.path.commonpath([os.path.dirname(path) for path in files])
+    return [os.path.join(folder, os.path.relpath(path, home)) for path in files]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/monitor/bench")
-    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl", default="", help="folder that replaces the one of the design's RTL files")
+    parser.add_argument("--compound-limit", type=int, default=COMPOUND_LIMIT)
+    parser.add_argument("--lag-limit", type=int, default=LAG_LIMIT)
     parser.add_argument("--only", default="", help="run names to keep, separated by spaces")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     args = parser.parse_args()
@@ -109,13 +134,14 @@ def main():
     if not verilator:
         stop("monitor/tools", "verilator not found")
     try:
-        with open("design.json") as handle:
+        with open(args.design) as handle:
             design = json.load(handle)
         bench = design["bench"]
         runs = list(bench["plusargs"])
         period = design["clocks"][0]["period_ns"]
-    except (OSError, KeyError, IndexError, ValueError) as error:
-        stop("monitor/design", f"design.json unreadable: {error}")
+        rtl = rtl_paths(design["files"], args.rtl)
+    except (OSError, KeyError, IndexError, TypeError, ValueError) as error:
+        stop("monitor/design", f"{args.design} unreadable: {error}")
     if args.only:
         keep = args.only.split()
         unknown = [name for name in keep if name not in [run_name(entry) for entry in runs]]
@@ -124,13 +150,15 @@ def main():
         runs = [entry for entry in runs if run_name(entry) in keep]
     if not runs:
         stop("monitor/runs", "no bench run selected")
-    rtl = [os.path.join(args.rtl, os.path.relpath(path, "rtl")) if path.startswith("rtl/") else path
-           for path in design["files"]]
     sources = rtl + MONITOR_FILES + bench["files"]
     missing = [path for path in sources if not os.path.isfile(path)]
     if missing:
         stop("monitor/files", f"missing {' '.join(missing)}")
-    print(f"note: {len(runs)} runs of {bench['top']} from design.json, +period_ns={period} added last, RTL from {args.rtl}")
+    print(f"note: {len(runs)} runs of {bench['top']} from {args.design}, +period_ns={period} added last, "
+          f"RTL from {os.path.dirname(rtl[0]) if rtl else 'nowhere'}")
+    if (args.compound_limit, args.lag_limit) != (COMPOUND_LIMIT, LAG_LIMIT):
+        print(f"note: limits taken as {args.compound_limit} (compound) and {args.lag_limit} (lag), "
+              f"not {COMPOUND_LIMIT} and {LAG_LIMIT}")
 
     # SRAM models: the kit's write ORs new data into the old word, so the copy writes it plainly
     models = os.path.join(args.build, "models")
@@ -208,21 +236,43 @@ def main():
     # loop bounds
     for name, figures in results.items():
         compound = figures["compound"]
-        ok = (compound["samples"] > 0 and compound["max"] <= COMPOUND_LIMIT and compound["lost"] == 0
+        ok = (compound["samples"] > 0 and compound["max"] <= args.compound_limit and compound["lost"] == 0
               and compound["unexpected"] == 0)
         report(ok, f"monitor/compound/{name}",
-               f"max {compound['max']} limit {COMPOUND_LIMIT} samples {compound['samples']} raw {compound['raw']} "
-               f"out_only {compound['out']} clean {compound['clean']} clean_max {compound['clean_max']} "
-               f"lost {compound['lost']} "
-               f"unexpected {compound['unexpected']} final_angle {compound['final']}")
+               f"max {compound['max']} limit {args.compound_limit} samples {compound['samples']} "
+               f"with_drains {compound['drains']} raw {compound['raw']} clean {compound['clean']} "
+               f"clean_max {compound['clean_max']} lost {compound['lost']} unexpected {compound['unexpected']} "
+               f"final_angle {compound['final']}")
         lag = figures["lag"]
-        ok = lag["reads"] > 0 and lag["max"] <= LAG_LIMIT and lag["lost"] == 0
+        ok = lag["reads"] > 0 and lag["max"] <= args.lag_limit and lag["lost"] == 0
         report(ok, f"monitor/lag/{name}",
-               f"max {lag['max']} limit {LAG_LIMIT} reads {lag['reads']} lost {lag['lost']} "
+               f"max {lag['max']} limit {args.lag_limit} reads {lag['reads']} lost {lag['lost']} "
                f"final_frame {lag['final']} dropped_by_reset {lag['dropped']}")
+        slots = figures["slots"]
+        report(slots["unexcused"] == 0, f"monitor/held/{name}",
+               f"unexcused {slots['unexcused']} held {slots['held']} refused {slots['refused']} "
+               f"holds {slots['refused_holds']} drain {slots['drain_holds']}")
         ports = figures["ports"]
         report(ports["errors"] == 0 and ports["order"] == 0, f"monitor/ports/{name}",
-               f"errors {ports['errors']} order {ports['order']} fill_beside_read {ports['fill_beside_read']}")
+               f"errors {ports['errors']} order {ports['order']}")
+
+    # largest compound figures, where they were seen
+    if results:
+        for key, what in (("max", "judged"), ("drains", "with drains"), ("raw", "raw")):
+            name = max(results, key=lambda run: results[run]["compound"][key])
+            compound = results[name]["compound"]
+            where = f", sample accepted at edge {compound[key + '_at']}" if key + "_at" in compound else ""
+            print(f"note: largest compound figure {what} {compound[key]} in {name}{where}")
+
+    # hazards that 10 slots rule out
+    for key, item, approach, reason in NEVER:
+        for name, figures in results.items():
+            print(f"count {name} {item} {figures['slots'][key]}")
+        every = sum(figures["slots"][key] for figures in results.values())
+        closest = min([figures["slots"][approach] for figures in results.values() if figures["slots"][approach] >= 0],
+                      default=-1)
+        report(bool(results) and every == 0, f"monitor/never/{item}",
+               f"{every} over every run, {approach} {closest}, never: {reason}")
 
     # forwarding pairs
     for name, figures in results.items():
