@@ -165,9 +165,10 @@ FORCE:
 # continuous integration: functional sign-off, the flow through placement and the early constraint check
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_STEPS := ci-function ci-monitor ci-place ci-early
+ECO_CONFIG := signoff/filter_bypass.toml
+CI_STEPS := ci-function ci-monitor ci-place ci-early ci-filter-bypass
 
-.PHONY: ci ci-function ci-monitor ci-early $(CI_STEPS)
+.PHONY: ci ci-function ci-monitor ci-early ci-filter-bypass $(CI_STEPS)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -176,6 +177,10 @@ ci-monitor: check-monitor
 
 ci-early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb --out build/signoff/ci-early
+
+# the function checks of release 1.1 on the patched copy
+ci-filter-bypass: filter_bypass-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-filter-bypass
 
 ci:
 	@passed=0; failed=0; \
@@ -189,18 +194,38 @@ ci:
 -include scripts/checks.mk
 include scripts/monitor.mk
 include scripts/views.mk
+include eco/filter_bypass/filter_bypass.mk
 
-# the whole sign-off: every stage to GDS and the hand-off views, the sign-off
-# command, then the project's own checks on the final layout, the bench
-# monitor and the read-back of the hand-off views
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# the whole sign-off: every stage to GDS and the hand-off views of release
+# 1.0 and of the filter bypass ECO on it, the sign-off command for each, then
+# the project's own checks on each final layout, the bench monitor and the
+# read-back of the hand-off views (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv)
 SIGNOFF_FLAGS ?=
+ECO_CHECKS := CHECK_FROM=$(ECO_DIR) CHECK_DIR=build/checks/$(ECO)
+ECO_MONITOR := MONITOR_DESIGN=eco/$(ECO)/design.json MONITOR_RTL=$(ECO_SRC)/rtl MONITOR_BUILD=build/monitor/$(ECO)
+ECO_VIEWS := VIEWS_DIR=$(ECO_DIR)/views VIEWS_LEF=$(ECO_DIR)/views/$(DESIGN).lef VIEWS_DB=$(ECO_DIR)/6_final.odb \
+  VIEWS_NETLIST=$(ECO_DIR)/6_final.v VIEWS_SIGNOFF=build/signoff/$(ECO) VIEWS_WORK=build/checks/$(ECO)/views
 
-.PHONY: signoff
-signoff: finish views picture
+.PHONY: signoff signoff-1.0 signoff-$(ECO)
+signoff: finish views picture $(ECO)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-$(ECO) || status=1; \
+	exit $$status
+
+signoff-1.0:
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-monitor || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	exit $$status
+
+signoff-$(ECO):
+	@status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-monitor $(ECO_MONITOR) || status=1; \
+	$(MAKE) --no-print-directory check-views $(ECO_VIEWS) || status=1; \
 	exit $$status

@@ -16,7 +16,7 @@ The architecture was reviewed before design work by working concrete cases throu
      - Two lag write-backs needed the packer's read ports for two slots in one cycle. At the end of every final-angle pass (1,024-pixel tile, 8 angles, frames 1 to 14) pair 505 waited for bank 1 until the edge at which pair 506 found bank 0 free. With 8-pixel tiles and one angle it happened at every tile end. Serialising the two pushed a write-back to 8 cycles, or to 13 with the packer first.
      - serious
      - The write-back takes the lane result register, not a register-file read port. A write that waits goes through one write-back register per pixel. R2 and R3 serve only the packer.
-     - Testbench runs ``workload`` and ``forward``, RTL assertions on bank access and write-back latency, and coverage of both write-back sources and of the double write at a pass end.
+     - Testbench runs ``workload`` and ``forwarding``, the RTL assertions on bank access (no read and write, or two writes, of one bank in a cycle), the bench monitor's ``monitor/lag`` item (every lag write-back within 8 cycles of its bank read, in all nine runs), and coverage of both write-back sources and of the double write at a pass end. No RTL assertion measures the write-back latency.
    * - 2
      - 14 entries were claimed to keep the full rate, but a slot released at its macro write is reused 7 issues later one cycle too early, so a final-angle pass issues 7 pairs in 8 cycles (0.982 pairs per cycle on the workload, below 0.99).
      - minor
@@ -56,9 +56,61 @@ The architecture was reviewed before design work by working concrete cases throu
      - Status beats had no storage or flow control between issue and the packer. With the output stage full and five configuration writes between tiles, the status beats had nowhere to go. Holding each request in the input buffer until the packer takes it instead broke the compound loop: with the last pair of an ensemble accepted at edge 0, a status request at 1 and the next sample at 2, the sample's sum was written 9 cycles after acceptance against a limit of 6.
      - serious
      - Every status-returning beat takes a register-file slot at issue and writes its status word there through W0. The packer drains result and status slots in allocation order, and issue stalls only when the slot at the allocation pointer is busy.
-     - ``config`` and ``backpressure`` runs (status requests under a full output stage and between results), and the compound bound of the bench monitor (``monitor/compound``) in all nine testbench runs of run ``full7``, at most 5 cycles after acceptance with backpressure cycles excluded.
+     - ``config`` and ``backpressure`` runs (status requests under a full output stage and between results), and the compound bound of the bench monitor (``monitor/compound``) in all nine testbench runs, at most 5 cycles after acceptance with only the edges held by output backpressure and its drain left out (``make check-monitor`` on the working tree of commit ``a2bd26d`` with the monitor changes of release 1.1). Run ``full7`` gave at most 5 with every edge of low ``in_ready`` or ``out_ready`` left out.
    * - 10
      - The straight lag write-back at edge 7 did not close with the plan's own clock allowances. 860 ps of path, 28 ps of uncertainty and 40 ps of SRAM-to-lane skew leave 13 ps for on-chip variation on clock paths of up to 300 ps, and a 5% derate on the data path alone adds 43 ps. With an ideal clock the path showed 53 ps of slack, so the miss would appear only after clock-tree synthesis.
      - serious
      - The write-back always comes from a register: the lane result register at edge 8, or the lag file's write-back register at edge 9 when the bank is read at 8. Both meet the limit of 8 cycles after the bank read. A slot is released at its write-back edge.
      - Lag bound of the bench monitor (``monitor/lag``) in all nine testbench runs of run ``full7``, at most 8 cycles from the bank read to the write-back, and placed timing at the slow corner.
+
+Filter bypass ECO plan
+----------------------
+
+The plan of the filter bypass ECO (release 1.1) was reviewed once before the ECO was built, from the requirements, the Jewelry-CFM specification, the interface document and the plan alone, by working concrete cases through it: a mode write at a tile boundary in both orders, reset in mid-tile in bypass, the frame-0 path at E = 4 and 16, the status beat for every kind of write, the accumulator bound, and the timing of each new gate. The cases that held are listed after the table. Each row gives the failing case, the fix or the reason for none, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - A write of 1 to register 5 inside a tile would return a status beat with no error bit if the 1.0 logic set error bit 101 only for known registers, because the edit clears bit 102 for register 5. The interface document's sentence that a write to an unknown register "sets only the unknown-register error" also contradicted its own table, in which every write inside a tile gets bit 101.
+     - None needed in the logic: bit 101 is a configuration write while a tile is open, for every register number, and the edit leaves it alone. The interface sentence now says that a write to an unknown register never sets the out-of-range error.
+     - The equivalence check of the ECO layout against the patched RTL (bit 101 unchanged), and the testbench's mode write inside a tile.
+   * - E2
+     - The new gate on status beat bit 111 sits after the packer's forward select, so it also lengthens the forwarded result path (W3 into the output stage at edge 7), whose slack the plan did not quote.
+     - None: a status word never forwards, but the forward select and the stored select share one 1.0 gate, so the new term joins after it. The path into ``out_data[111]`` had 135.6 ps of slack at SS in release 1.0, and the ECO figure is given in the run record.
+     - ECO run record, slack into ``out_data[111]`` and ``second_q[111]`` before and after.
+   * - E3
+     - The new OR gate on fill bit 111 also lengthens the lag-bank read path into the ten slots (R0 bit 5 of pixel 0), whose slack the plan did not quote.
+     - None needed: that path had 172.7 ps at SS in release 1.0 (an estimate, since the SRAM model is typical only). The ECO figure is in the run record.
+     - ECO run record.
+   * - E4
+     - The other edited endpoints (status bits 100, 102 and 111, ``filter_mode_q`` behind the status clock gate's enable, and the input buffer outputs, which gain a load and feed the weight products) had no slack quoted.
+     - The run record tabulates the 1.0 slack and the ECO slack of each endpoint group that changes.
+     - ECO run record.
+   * - E5
+     - The five new flip-flops hang on existing leaves of the free clock and the status clock gate, so those leaf nets are routed again and their other sinks can arrive later, while the frozen table keeps the clock tree.
+     - The frozen check compares the tree's buffers, places and sinks, and excepts only the five new sinks. The arrival of every flip-flop is checked by the clock check and by sign-off's skew and slack items on the ECO layout.
+     - ``clock_tree`` item of the frozen check, the own clock check and the sign-off clock items on the ECO.
+   * - E6
+     - Nets routed again in the lanes can move neighbouring wires of the block's worst path (Booth code to product rows, +5.2 ps), and no 1.0 cell may be resized to recover.
+     - Setup and hold must stay non-negative at every corner in both modes on the ECO layout. The repair may buffer new nets, and a later round repairs on the extracted wires.
+     - Sign-off slack items on the ECO.
+   * - E7
+     - The cell goals would count the fill that is removed under the new cells and put back.
+     - None needed: the frozen check's cell figures count no fill (108 cells added on the placed edit, with fill removed).
+     - ``goals`` of the ECO configuration.
+   * - E8
+     - The tests that separate the three-flip-flop carry from a mode wired straight to the lanes were not listed, nor the interface row for a mode write right after a tile's last sample beat. Each added scan flip-flop also inverts its chain once more.
+     - The interface document has the row, and the testbench has the directed cases. The scan shift check runs every chain of the ECO layout at its new length.
+     - Testbench run ``bypass``, the mutants of the ECO configuration, and the scan shift check on the ECO layout.
+   * - E9
+     - The specification gave the bypass term range as -16,248 to 16,256, but the imaginary part reaches -532,554,240 (yI[n] = yQ[n] = yQ[n-1] = -16,320, yI[n-1] = 16,312), which rounds to -16,252.
+     - The specification now gives -16,256 to 16,256. The bound on R1 (15 x 16,256) was already right.
+     - Specification, Accumulator bound.
+
+Cases that held: the three pairs before a boundary write keep the old mode and the next tile's first pair takes the new one, with no idle cycle for an odd P; the status bit for writes of 0, 1, 2, 0xFFFFFFFF, a register 6 write, a status request and a reserved beat, with bits 141:112 zero; reset in mid-tile clears the register and the carry, and the next tile is filtered; frame 0 in both modes at E = 4 and 16; hits, misses and the D = 4 forward all pass the clear, since it follows the operand register; the W0 status term is gated by the status write; the bound holds in both modes; the edit table adds up to 108 cells. The review did not read the netlist, the scripts or any slack beyond the three that the plan quotes.

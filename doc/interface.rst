@@ -111,7 +111,7 @@ Sample beats carry one pixel pair, pixel 0 being the even pixel. A tile of P pix
 Configuration registers
 -----------------------
 
-A configuration write is applied only between tiles, which means that in stream order it follows the last sample beat of a tile (or reset) and precedes the first sample beat of the next tile. It then takes effect with the next tile. A write whose register number is unknown, whose value is out of range or which arrives inside a tile is rejected. A rejected write leaves every register unchanged, and its status beat shows each of the errors that applied. A write to an unknown register sets only the unknown-register error, since no range applies to it.
+A configuration write is applied only between tiles, which means that in stream order it follows the last sample beat of a tile (or reset) and precedes the first sample beat of the next tile. It then takes effect with the next tile. A write whose register number is unknown, whose value is out of range or which arrives inside a tile is rejected. A rejected write leaves every register unchanged, and its status beat shows each of the errors that applied. A write to an unknown register never sets the out-of-range error, since no range applies to it.
 
 .. list-table::
    :header-rows: 1
@@ -140,12 +140,20 @@ A configuration write is applied only between tiles, which means that in stream 
      - tile size in pixels (2P)
      - even, 8 to 1,024
      - 8
-   * - 5 to 15
+   * - 5
+     - filter mode: bit 0 set bypasses the clutter filter (see Arithmetic)
+     - 0 or 1
+     - 0 (filter on)
+   * - 6 to 15
      - none
      - every write is rejected
      -
 
 The range check reads the whole 32-bit value, so for example an angle count of 0x00000101 is out of range.
+
+Register 5 exists from release 1.1 on, which adds it by a functional ECO. In release 1.0 a write to register 5 is rejected as a write to an unknown register, and the filter is always on.
+
+Like registers 0 to 4, the filter mode is read when a pair issues and travels with the pair, so every pair of a tile is filtered or bypassed as the tile started, however closely a mode write follows the tile's last sample beat.
 
 Output beats
 ------------
@@ -217,7 +225,9 @@ Every configuration write, status request and reserved beat returns one status b
      - register number of a configuration write, else 0
    * - 110
      - a tile is open, which means that at least one and not all of its sample beats preceded this beat
-   * - 141:111
+   * - 111
+     - filter mode (register 5); 0 in release 1.0
+   * - 141:112
      - 0
    * - 143:142
      - 1
@@ -231,7 +241,8 @@ Every result is bit-exact against the following definitions, which the Jewelry-C
 
 * Weighted sample: ws = floor((s x w + 128) / 256).
 * Compound sample of a pixel in frame n: x[n] is the sum of ws over the A angles of that frame, for I and Q separately. It always fits 15 signed bits.
-* Clutter filter: y[n] = x[n] - x[n-1] for n of 1 or more, and y[0] = 0.
+* Clutter filter, with the filter mode 0: y[n] = x[n] - x[n-1] for n of 1 or more, and y[0] = 0.
+* Filter bypass, with the filter mode 1 (tissue Doppler): y[n] = x[n] for n of 0 to E-1, so y[0] = x[0]. Everything below is unchanged and takes this y.
 * Lag-one product: y[n] conj(y[n-1]), with real part yI[n] yI[n-1] + yQ[n] yQ[n-1] and imaginary part yQ[n] yI[n-1] - yI[n] yQ[n-1], and y[-1] = 0.
 * Power: |y[n]|^2 = yI[n]^2 + yQ[n]^2.
 * Rounding of each of the three terms: rnd(v) = floor((v + 2^14) / 2^15).
@@ -255,6 +266,8 @@ The following cases are resolved inside the engine and are not visible at the po
      - They go to different banks from different registers. Results are unchanged.
    * - A configuration write arrives inside a tile.
      - Rejected with error bit 101, and the tile continues with its configuration.
+   * - A filter-mode write is accepted right after the last sample beat of a tile, and the next tile's first sample beat follows at once.
+     - The last pairs of the old tile, still in the lanes, keep the old mode, and every pair of the new tile takes the new one.
    * - A status request arrives while results are in flight.
      - The status beat follows every result beat caused by earlier sample beats.
    * - ``out_ready`` is low in any cycle, for any length of time.

@@ -66,12 +66,18 @@ The partial image holds 15-bit signed I and Q for every pixel of the tile. Angle
 Clutter filter and products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The filter y[n] = x[n] - x[n-1] lies in -32,632 to 32,632 and is held in 16 signed bits. Frame 0 loads the initial state x[-1] = x[0] and y[-1] = 0, so y[0] = 0 and frame 0 adds nothing to R1 or R0. Each of the real part, the imaginary part and the power is a sum of two 16 x 16 products and is exact in 33 signed bits. It is rounded half up to 18 bits by adding 2^14 and shifting right arithmetically by 15.
+The filter y[n] = x[n] - x[n-1] lies in -32,632 to 32,632 and is held in 16 signed bits. Frame 0 loads the initial state x[-1] = x[0] and y[-1] = 0, so y[0] = 0 and frame 0 adds nothing to R1 or R0.
+
+With the filter mode (register 5) at 1, the filter is bypassed and y[n] = x[n] for every frame, y[0] = x[0] included, which lies in -16,320 to 16,312. The bypass clears the subtrahend x[n-1] in front of the filter stage's subtractor, so frame 0 needs no case of its own: its initial state still has y[-1] = 0, and its x[-1] is cleared like every other. The products, the rounding and the accumulation are the same logic in both modes. Each of the real part, the imaginary part and the power is a sum of two 16 x 16 products and is exact in 33 signed bits. It is rounded half up to 18 bits by adding 2^14 and shifting right arithmetically by 15.
 
 Accumulator bound
 ~~~~~~~~~~~~~~~~~
 
-The largest magnitude of a term before rounding is 2 x 32,632^2 = 2,129,694,848, so a rounded term lies in -64,994 to 64,993. An ensemble of at most 16 frames adds at most 15 nonzero terms to R0 and 14 to R1, so |R1| is at most 909,916 and R0 at most 974,895. Both lie well inside the 22-bit limits of 2,097,151 (signed) and 4,194,303 (unsigned). The accumulators therefore never saturate at legal settings. The clamp is kept, and its arm is excluded from coverage for this reason.
+The largest magnitude of a term before rounding is 2 x 32,632^2 = 2,129,694,848, so a rounded term lies in -64,994 to 64,993. With the filter on, an ensemble of at most 16 frames adds at most 15 nonzero terms to R0 and 14 to R1, so |R1| is at most 909,916 and R0 at most 974,895.
+
+With the filter bypassed, y is a compound sample, at most 16,320 in magnitude, so a term before rounding is at most 2 x 16,320^2 = 532,684,800 in magnitude and a rounded term lies in -16,256 to 16,256. Frame 0 now adds its power to R0, so R0 sums at most 16 terms and R1 at most 15 (y[-1] = 0): R0 is at most 260,096 and |R1| at most 243,840.
+
+In both modes R0 is a sum of at most 16 rounded powers of at most 64,993 each, so at most 1,039,888, and |R1| is a sum of at most 15 rounded terms of at most 64,994, so at most 974,910. Both lie well inside the 22-bit limits of 2,097,151 (signed) and 4,194,303 (unsigned). The accumulators therefore never saturate at legal settings in either mode. The clamp is kept, and its arm is excluded from coverage for this reason.
 
 Lag word
 ~~~~~~~~
@@ -107,7 +113,7 @@ The input buffer holds up to two beats. ``in_ready`` is a flip-flop that is set 
 
 The beat at the head of the buffer issues at an edge when it is allowed to, and leaves the buffer at that edge. Edge numbers in this document count from the edge at which the input port accepts a beat (edge 0). With an empty buffer the beat issues at edge 1.
 
-Position counters hold the pair index p (0 to P-1), the angle a and the frame f of the next sample beat. Each sample issue advances them, pair first, then angle, then frame. After the last pair of the final angle of frame E-1 they return to zero and the tile count increments. A tile is open while any counter is nonzero. The tile configuration (P, A, E and the weights) is read at issue and carried with each pair, so a configuration write between tiles never reaches a pair in flight.
+Position counters hold the pair index p (0 to P-1), the angle a and the frame f of the next sample beat. Each sample issue advances them, pair first, then angle, then frame. After the last pair of the final angle of frame E-1 they return to zero and the tile count increments. A tile is open while any counter is nonzero. The tile configuration (P, A, E, the weights and the filter mode) is read at issue and carried with each pair, so a configuration write between tiles never reaches a pair in flight. The filter mode acts at the filter stage, three edges after issue, so it travels with the pair in three flip-flops beside the other pair control (edges 1 to 3), and the lanes take it from the third.
 
 A pair of index p belongs to bank b = p mod 2, at word p div 2, in both the compound and the lag banks.
 
@@ -144,7 +150,7 @@ Pipeline
      - operand register loaded with the state (R0, R1 or initial state) and x from the sum register
    * - 4
      -
-     - filter stage: y = x - x[n-1], Booth recoding of y[n-1]
+     - filter stage: y = x - x[n-1] (y = x in bypass), Booth recoding of y[n-1]
    * - 5
      -
      - product stage: partial products reduced to four rows
@@ -171,6 +177,8 @@ Compound banks
 The sum of a pair issued at edge I (angle below A-1) is written into bank b at edge I+2 straight from the sum register if bank b is not read at I+2. Otherwise it is copied into the bank's write register at I+2 and written at I+3. Same-bank issues are at least two cycles apart, so bank b is never read at both I+2 and I+3, and the write register is always empty again by the next time it is needed. A write therefore lands at I+2 or I+3.
 
 Only final-angle pairs and status-returning beats need a slot, so a beat that writes the compound bank never waits for one itself. Absent backpressure, the beat accepted at edge 0 has at most one beat ahead of it in the buffer. That beat issues at edge 0, or at edge 1 if it waited one cycle for a slot whose write-back waited (see Register file). The beat itself then issues one edge later, or two if the idle cycle of an odd pass falls between them, so at edge 3 at the latest. Its sum is back in its bank at edge 6 at the latest, which meets the specification's limit of 6 cycles after acceptance. The usual case is issue at edge 1 and write at edge 3 or 4.
+
+With LAG_ENTRIES = 20 the slot wait in this derivation cannot occur. The allocation pointer comes back to a slot allocated at edge I only after 10 further allocations, at I+10 or later. By then a write-back slot has been released, at I+8 at the latest, and so has a result or status slot, which the packer takes by I+6 when there is no backpressure (see Release timing and depth). The beat ahead therefore issues at edge 0, or at edge 1 if it takes the idle cycle of an odd pass itself. The idle cycle falls only once between two pairs, so the sample issues at edge 2 at the latest and its sum is back in its bank at edge 5 at the latest. Edge 6 needs a slot that comes round while a write-back that waited still holds it, which happens with 8 slots (16 entries) and not with 9 or more.
 
 The next read of the same compound word comes from the same pair at the next angle, at least P issues later. P is at least 4, so the read comes at I+4 or later, after the write at I+3 at the latest.
 
@@ -261,9 +269,11 @@ Release timing and depth
 
 A write-back slot allocated at edge I is written back at I+7 in the usual case and released then, so its next allocation can be at I+8. A result slot is read by the packer at I+6 or later. With N = 8 slots or more and one allocation per cycle, a slot comes round every 8 allocations, at I+8 or later, so allocation never stalls in a stream without backpressure unless a write-back waits one cycle. A wait happens only after a status-returning beat inside a final-angle pass, which shifts the bank parity of the issue stream, and it costs at most one cycle. An odd pass does not shift the parity, because with its idle cycle it spans an even number of cycles.
 
+Without backpressure the output stage never holds a second beat, so the packer takes the slot at the head of its queue at the first edge at which the slot's data is present. Slots are taken in allocation order, at most one per edge, and allocations are at least one edge apart. The data of each slot is present by its own I+6 (a result) or I+2 (a status word), so every result or status slot is taken by I+6 at the latest. With N = 10 slots a slot comes round at I+10 or later, after both kinds of release, so allocation never stalls without backpressure, even when a write-back waits.
+
 With N = 7 a slot is due at I+7, one edge before its release, and a final-angle pass issues 7 pairs every 8 cycles. At 8 angles that gives 0.982 pairs per cycle on the workload, below the goal of 0.99. N = 8 (16 entries) is therefore the smallest depth that keeps the full rate. Settings of 12 and 14 entries work with this slowdown in the final-angle pass. Slots beyond 8 add area and no rate.
 
-A hit can be issued up to the edge before its slot is released and reads its operand two edges later. A new occupant of the slot writes its fill one edge after allocation, at the same edge as that read, so the read still sees the old data. A new occupant that is itself a hit on the same slot writes nothing before its result.
+A hit on a write-back slot allocated at edge I is issued at I+7 at the latest, the edge at which a direct write-back releases the slot, and reads its operand two edges later, at I+9. It cannot be issued at I+8, because a write-back waits until I+8 only for a read of the same bank at I+7, and two samples of one bank never issue in consecutive cycles. A new occupant of the slot writes its fill or status word one edge after allocation. With 8 slots it can be allocated at I+8 and write at I+9, at the same edge as that read, so the read still sees the old data. With LAG_ENTRIES = 20 the new occupant is allocated at I+10 at the earliest and writes at I+11, two edges after the last read, so a fill never meets a stored operand read of its slot. A new occupant that is itself a hit on the same slot writes nothing before its result.
 
 Output packer
 -------------
@@ -322,7 +332,7 @@ Verification
 The reference model (``tb/cfm_model.sv``) computes every output beat from the input beats at the transaction level, from this document and the interface document alone. The self-checking testbench (``tb/cfm_tb.sv``) compares every output beat bit for bit. The testbench observes only the ports. The schedule is held by assertions in the RTL beside the logic they check, and by the bench monitor, which runs the same testbench with a monitor bound into the design:
 
 * the RTL assertions: no bank is asked for a read and a write, or two writes, in one cycle, no held write meets a read or a second write, and no slot is allocated while busy,
-* the bench monitor: every compound write lands within 6 cycles of the acceptance of its sample, and every lag write-back within 8 cycles of its bank read, in every run, and each write-port and read-port pair of the register file is counted in its same-cycle and stored case.
+* the bench monitor: every compound write lands within 6 cycles of the acceptance of its sample, and every lag write-back within 8 cycles of its bank read, in every run, each write-port and read-port pair of the register file is counted in its same-cycle and stored case, and the two hazards that 20 entries rule out (an issue that waits for a slot without backpressure, and a fill at the edge of a stored operand read of its slot) never occur.
 
 No RTL assertion measures either latency.
 
