@@ -116,6 +116,35 @@ foreach net [$block getNets] {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
   dict set rerouted $net 1
 }
+# Incremental global routing takes only nets that are made or changed while
+# it is open. The nets that the edit made between new cells, in an earlier
+# session, were left without guides and wires in a first run, and
+# reconnecting a pin did not mark them either, so every net that has never
+# been routed is made again under its own name.
+set remade 0
+foreach net [dict keys $rerouted] {
+  if {[$net getWire] ne "NULL"} continue
+  set name [$net getName]
+  set type [$net getSigType]
+  set iterms [$net getITerms]
+  set spare [odb::dbNet_create $block ${name}_remade]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $spare
+  }
+  dict unset rerouted $net
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbNet_destroy $spare
+  dict set rerouted $net 1
+  incr remade
+}
+puts "filter bypass round $round: $remade nets made again"
 foreach net [dict keys $rerouted] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -128,9 +157,22 @@ foreach line $resized { puts $file "resized $line" }
 close $file
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/route${round}_congestion.rpt
+set unguided 0
+foreach net [dict keys $rerouted] {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unguided }
+}
+puts "filter bypass round $round: $unguided nets to route without guides"
 global_connect
 check_placement -verbose
 detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/route${round}_drc.rpt -verbose 1
+
+# every signal net with a load must have wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted] > 0} { error "filter bypass: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]" }
 write_db $build_dir/$output.odb
 
 define_process_corner -ext_model_index 0 X
