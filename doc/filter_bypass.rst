@@ -46,7 +46,7 @@ No tool computes a functional patch, and a new synthesis of the patched RTL rest
      - D inputs of status bits 106 to 109 (register number, zero unless a configuration write)
      - NOR2, AND3
    * - value at most 1, and value bit 0
-     - inverted outputs of both input buffer entries, bits 31:0, and the read pointer
+     - inverted outputs of both input buffer entries, bits 31:0, and the buffered branch of the read pointer that serves the slow side of the status and weight logic
      - 12 AND5, 2 AND4, 2 AND3, 2 AND2, INV, 2 AO22
    * - acceptance, next mode, register 5 and status bit 111
      - D input of status bit 110 (tile open), the status clock gate's enable, the internal reset
@@ -96,7 +96,7 @@ Layout steps
      - the 1.0 ``flow/final.tcl``, stream-out, ``flow/views.tcl`` and ``flow/picture.tcl``
      - ``6_final.odb`` and the hand-off views
 
-The repair uses the 1.0 uncertainty, derates and margins, leaves the clock tree as it is (no new trim), and lists every cell that it resizes. The 1.0 cells are dont_touch, so it resizes none of them. Every net of a new cell, and every net whose pins changed, loses its wires and is routed again.
+The repair uses the 1.0 uncertainty, derates and margins, leaves the clock tree as it is (no new trim), and lists every cell that it resizes. The 1.0 cells are dont_touch for the electrical and setup repair. Hold repair must put delay buffers ahead of 1.0 flip-flops, which a dont_touch load refuses, so it runs with them released; it inserts buffers only, and the list of each round shows no 1.0 cell resized. Every net of a new cell, and every net whose pins changed, loses its wires and is routed again. Incremental global routing takes only nets made or changed while it is open, so the nets that the edit made in its own session are made again, under their names, inside that window, and the round fails if any signal net is left without wires.
 
 Sign-off configuration
 ----------------------

@@ -1,0 +1,145 @@
+Runs bypass1 to bypass3: filter bypass ECO
+==========================================
+
+The filter bypass ECO (release 1.1, Filter bypass ECO in ``doc/filter_bypass.rst``) was built three times on the release 1.0 database of run ``full7`` (``6_final.odb`` SHA-256 ``615b82529883cacb``), with 8 threads. Each run went through the edit, placement with every 1.0 cell locked, routing round 1 and the later rounds, fill and stream-out. The edit adds the same 108 cells in each run. The equivalence check of sign-off passed on the placed edit before the first run was routed (``--only equiv``, 6 of 6 items).
+
+bypass1: the read pointer
+-------------------------
+
+Round 1 ended with a setup miss at SS:
+
+.. code-block:: text
+
+   filter bypass round 1 output: setup -2.2 ps, hold 1.6 ps, 0 electrical misses
+   Startpoint: u_input.read_pointer_q$_SDFFE_PN0P_   Endpoint: status_word[50]$_DFF_P_   -2.2 slack (VIOLATED)
+
+The edit took the read pointer for the new value gates from the flip-flop's own output. That output drives the head select of every status and weight bit, whose paths had 32.9 ps in release 1.0, and the three new loads with their wires took 35 ps from every one of them. The buffered branch of the same output (``place4798``) serves the slow side of that logic and had 255 ps to spare. The edit now takes the read pointer from that branch.
+
+bypass2: nets left unrouted
+---------------------------
+
+With the read pointer moved, round 1 ended with +4.9 ps of setup and +1.6 ps of hold and no router marker, and rounds 2 and 3 found nothing to repair. Sign-off with ``--record`` then failed three checks on the same 105 nets:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 111 s
+           fail SS: 105 of 55518 loaded nets have no or partial parasitics (unrouted or open?): filter_bypass_zero0_0, ...
+   FAIL  lvs          6 of 7 items passed, 298 s
+           fail opens: 105 of 55542 nets open: filter_bypass_zero0_4 (filter_bypass_gate_zero0_4/Y on M1 at 32.404 65.106 um does not reach filter_bypass_gate_zero0_high/A), ...
+   FAIL  routing      5 of 6 items passed, 448 s
+   SIGNOFF FAIL filter_bypass (not signed off): 27 passed; failed: routing, lvs, parasitics
+
+Incremental global routing takes only the nets that change after ``global_route -start_incremental``. The edit made its nets before that, in another session, and a net between new cells that the legalization did not move was never marked, so it got no guides and the detailed router left it alone. The router counts no violation for a net without guides, and the flow's extraction gives such a net no parasitics without a warning, so the flow's own figures were optimistic on those nets. Round 1 now marks every net that it routes again by reconnecting one of its pins, and fails if any signal net with a load is left without wires. The check finds none on the release 1.0 database and the 105 on this one.
+
+Everything else in that sign-off run passed, among it the frozen check (cells added 124, removed, resized and moved 0, nets routed again 361), equivalence, the bench with the new ``bypass`` run, coverage, mutants (29 of 30), gate-level simulation (20 of 20) and the goals. The own checks and the bench monitor passed on that layout, and the view check failed on the 105 nets that have no ``D_NET`` in the SPEF.
+
+bypass3: the release 1.1 layout
+-------------------------------
+
+Once the 105 nets were routed (124 nets of the edit were made again in round 1), the bypass to the lanes showed its real wires:
+
+.. code-block:: text
+
+   filter bypass round 1 output: setup -91.4 ps, hold 1.6 ps, 62 electrical misses
+   Startpoint: filter_bypass$_DFF_P_   Endpoint: u_correlator_lane0.code_a[13]$_DFF_P_   -91.4 slack (VIOLATED)
+
+Each lane's bypass inverter drove its 30 clear gates across the lane with one INVx1, which the routed wires made too slow and too weak for the slew limit. Round 2 repaired on the extracted wires: it resized those two inverters, put 4 buffers into their nets and 13 hold buffers on scan paths, and routed 35 nets again. Round 3 found nothing to repair.
+
+.. code-block:: text
+
+   filter bypass round 2 output: setup 5.1 ps, hold 4.8 ps, 0 electrical misses
+   [INFO DRT-0199]   Number of violations = 0.
+
+Round 1 took 37.5 minutes and round 2 40.1 minutes, most of each in detailed routing, which works over the whole die (peak 23.1 GB). The edit, placement, fill, stream-out and views took under four minutes together.
+
+The flow's timing of the final layout (one extraction, SS and FF) against release 1.0, per group of register inputs that the ECO touches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register inputs
+     - Setup at SS, 1.0 (ps)
+     - Setup at SS, 1.1 (ps)
+     - Hold at FF, 1.0 (ps)
+     - Hold at FF, 1.1 (ps)
+   * - filter stage of both lanes (Booth codes and y)
+     - 275.0
+     - 91.6
+     - 9.8
+     - 9.9
+   * - operand register (register-file read and forward)
+     - 120.1
+     - 120.9
+     - 22.8
+     - 22.5
+   * - product stage rows (the block's worst path)
+     - 5.2
+     - 5.1
+     - 30.5
+     - 30.5
+   * - status bits 100 and 102
+     - 267.5
+     - 220.2
+     - 51.6
+     - 62.6
+   * - status bit 111 (new)
+     -
+     - 234.4
+     -
+     - 29.9
+   * - other status and weight bits (behind the read pointer)
+     - 32.9
+     - 31.0
+     - 11.3
+     - 10.4
+   * - ``filter_mode_q`` and the pair-control carry (new)
+     -
+     - 94.4
+     -
+     - 21.8
+   * - bit 111 of the ten slots (W0)
+     - 156.3
+     - 132.8
+     - 99.0
+     - 82.6
+   * - ``out_data[111]`` and ``second_q[111]``
+     - 135.6
+     - 15.5
+     - 27.5
+     - 27.5
+   * - scan inputs
+     - 455.2
+     - 455.2
+     - 1.9
+     - 4.8
+   * - every register input
+     - 5.2
+     - 5.1
+     - 1.9
+     - 4.8
+
+The filter stage gives up 183 ps to the bypass, which arrives from the pair-control flip-flop through the buffered fan-out to 60 gates. The new gate on status beat bit 111 sits after the packer's forward select and leaves 15.5 ps on ``out_data[111]``, the smallest margin that the ECO adds. Of the 1.0 endpoints under 40 ps of setup, ``out_data[59]`` and ``out_data[51]`` lost the most (16.7 ps, to 17.8 and 18.1 ps), since the stored status select that the new gate shares gained a load, and every other one lost at most 2.1 ps. The worst path of the block, Booth code to product rows in lane 1, lost 0.1 ps to rerouted neighbours.
+
+Sign-off of bypass3
+-------------------
+
+``make signoff-filter_bypass SIGNOFF_FLAGS=--record`` at commit ``9726c71``:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 159 s
+           note: clock_tree: frozen.except allows 5 changes
+   PASS  equiv        6 of 6 items passed, 131 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS filter_bypass: 30 passed; not applicable: antenna, rebuilt, levels, record
+   FAIL clock/ss/skew 40.0 ps, limit 40 ps
+   monitor passed (2 s)
+   views passed (137 s)
+
+The goals: 141 cells added (at most 162), none removed, resized or moved, 472 nets routed again (at most 1,020). The four-state reset simulation, the scan shift through all eight chains (chain 3 at 816 flip-flops with four of the new ones, chain 4 at 812 with status bit 111), the Vt share (11.7% SLVT), the FF clock figures and the outline passed. The bench monitor passed all ten runs of the patched bench, the ``bypass`` run with a compound figure of 5 and a lag figure of 8.
+
+The own clock check failed at SS: the status bit 111 flip-flop was hung on ``clknet_3_6__leaf_u_input.status_clk``, the leaf of the latest 1.0 flip-flops (283.6 ps), and with the new sink and the leaf's new wire those flip-flops arrive at 285.9 ps, 40.0 ps after the earliest (245.9 ps). Sign-off's own clock item read 39.8 ps and passed. The miss stands in ``signoff/pending``. The fix hangs each new flip-flop only on a leaf whose flip-flops arrive at least 5 ps before the latest, and needs another build of the ECO.
+
+``signoff run signoff/filter_bypass.toml --release`` then gave ``SIGNOFF PASS filter_bypass: 31 passed; not applicable: antenna, rebuilt, levels``. The pending row of the own clock check is not one of the command's checks.
+
+Not run on bypass3: the project's fault targets (the own checks, the monitor and the view check each on a planted bad input) on the ECO layout, and ``make signoff`` from a clean checkout. Sign-off's two fault items (Vt share and outline) ran on the ECO layout and passed.
