@@ -142,4 +142,6 @@ The own clock check failed at SS: the status bit 111 flip-flop was hung on ``clk
 
 ``signoff run signoff/filter_bypass.toml --release`` then gave ``SIGNOFF PASS filter_bypass: 31 passed; not applicable: antenna, rebuilt, levels``. The pending row of the own clock check is not one of the command's checks.
 
-Not run on bypass3: the project's fault targets (the own checks, the monitor and the view check each on a planted bad input) on the ECO layout, and ``make signoff`` from a clean checkout. Sign-off's two fault items (Vt share and outline) ran on the ECO layout and passed.
+After the landing of ``99cd9e4``, ``make own-check-faults`` and ``make fault-views`` ran on the bypass3 layout (``CHECK_FROM=build/filter_bypass`` and the ``VIEWS_*`` paths of the ECO). Each check failed on its planted input as it should: ``FAIL xprop/out_valid``, ``FAIL scan/chain3``, ``FAIL vt/slvt``, ``FAIL clock/ss/u_lag_bank0_pixel0``, ``FAIL outline/die`` and ``FAIL views/lef/order``. Sign-off's two fault items (Vt share and outline) also ran on the ECO layout and passed.
+
+Not run on bypass3: the monitor's fault targets on the patched copy (they ran on the 1.0 RTL), and ``make signoff`` from a clean checkout.
