@@ -69,8 +69,9 @@ proc distance {a b} {
   return [expr {abs($xa - $xb) + abs($ya - $yb)}]
 }
 
-# The nearest 1.0 flip-flop whose clock pin is on a net of the given pattern
-proc nearest_flop {inst pattern} {
+# The nearest 1.0 flip-flop whose clock pin is on a net of the given pattern,
+# and, where leaves are given, on one of them
+proc nearest_flop {inst pattern {leaves {}}} {
   global block start_cells
   set best NULL
   set best_distance 1e12
@@ -78,6 +79,7 @@ proc nearest_flop {inst pattern} {
     if {![string match SDFH* [[$other getMaster] getName]] || ![dict exists $start_cells [$other getName]]} continue
     set clock [[$other findITerm CLK] getNet]
     if {$clock eq "NULL" || ![string match $pattern [$clock getName]]} continue
+    if {[llength $leaves] > 0 && ![dict exists $leaves [$clock getName]]} continue
     set d [distance $inst $other]
     if {$d < $best_distance} {
       set best $other
@@ -108,13 +110,40 @@ proc chain_of {flop} {
   }
 }
 
-# clocks as the patched RTL gives them, and each new flip-flop put into the
-# chain just ahead of its nearest 1.0 flip-flop
+# Clock leaves whose flip-flops all arrive at least 5 ps before the latest
+# flip-flop at SS on the 1.0 wires, without derates. A new sink and the new
+# wire of its leaf make the leaf a few ps later, and in run bypass3 the status
+# bit joined the 1.0 latest leaf and took the skew from 37.7 to 40.0 ps.
+load_corners_and_constraints
+read_spef -corner ss $::env(ECO_START_SPEF)
+unset_timing_derate
+set leaf_arrivals [dict create]
+set all_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} continue
+  set leaf [[sta::sta_to_db_pin $pin] getNet]
+  if {$leaf eq "NULL"} continue
+  lappend all_arrivals $arrival
+  dict lappend leaf_arrivals [$leaf getName] $arrival
+}
+set latest [tcl::mathfunc::max {*}$all_arrivals]
+set early_leaves [dict create]
+dict for {leaf arrivals} $leaf_arrivals {
+  if {[tcl::mathfunc::max {*}$arrivals] < $latest - 5} { dict set early_leaves $leaf 1 }
+}
+puts [format "filter bypass: %d of %d clock nets arrive 5 ps or more before the latest flip-flop at %.1f ps" \
+  [dict size $early_leaves] [dict size $leaf_arrivals] $latest]
+
+# clocks as the patched RTL gives them, each new flip-flop on the nearest
+# early leaf of its clock, and put into the chain just ahead of its nearest
+# 1.0 flip-flop
 set chain_added [dict create]
 foreach name $new_flops {
   set flop [find_inst [db_name $name]]
   set pattern [expr {[string match status_word* $name] ? "*u_input.status_clk*" : "*leaf_clk_regs*"}]
-  set clock_neighbour [nearest_flop $flop $pattern]
+  set clock_neighbour [nearest_flop $flop $pattern $early_leaves]
   [$flop findITerm CLK] connect [[$clock_neighbour findITerm CLK] getNet]
 
   set next [nearest_flop $flop *]
@@ -159,7 +188,7 @@ if {$moved > 0} { error "filter bypass: $moved 1.0 cells moved in legalization" 
 write_db $build_dir/7_place.odb
 
 # paths through the new cells on placement estimates
-load_corners_and_constraints
+read_sdc constraints/${design}_func.sdc
 estimate_parasitics -placement
 set through {}
 foreach inst $new_cells {
