@@ -24,7 +24,7 @@ endef
 
 .PHONY: $(ECO) $(ECO)-src $(ECO)-synth $(ECO)-place $(ECO)-route $(ECO)-finish $(ECO)-views $(ECO)-picture
 
-$(ECO): $(ECO)-finish $(ECO)-views $(ECO)-picture
+$(ECO): $(ECO)-synth $(ECO)-finish $(ECO)-views $(ECO)-picture
 $(ECO)-src: $(ECO_SRC)/patched
 $(ECO)-synth: $(ECO_DIR)/1_synth.v
 $(ECO)-place: $(ECO_DIR)/7_place.odb
