@@ -69,7 +69,7 @@ No tool computes a functional patch, and a new synthesis of the patched RTL rest
 
 That is 108 cells, five of them flip-flops. The edit removes no 1.0 gate, and a check in the script removes any gate that it leaves without a load (none). The names of the new flip-flops are those that the patched synthesis gives (``u_input.filter_mode_q$_SDFFE_PN0P_``, ``u_input.edge1_bypass_q$_DFF_P_``, ``u_input.edge2_bypass_q$_DFF_P_``, ``filter_bypass$_DFF_P_``, ``status_word[111]$_DFF_P_``), so the equivalence check pairs them with the reference.
 
-Each new flip-flop is the kit's scan flip-flop. ``filter_mode_q`` and the three pair-control flip-flops are clocked from the nearest leaf of the free clock, as registers 0 to 4 are, and status bit 111 from the nearest leaf of the status clock gate. Each goes into the scan chain of its nearest 1.0 flip-flop, just ahead of it, and takes that flip-flop's scan enable. The chain lengths for the scan shift check are the 1.0 lengths plus the flip-flops added to each chain.
+Each new flip-flop is the kit's scan flip-flop. ``filter_mode_q`` and the three pair-control flip-flops are clocked from a leaf of the free clock, as registers 0 to 4 are, and status bit 111 from a leaf of the status clock gate. Each takes the nearest leaf whose flip-flops all arrive at least 5 ps before the latest 1.0 flip-flop, because a new sink and the new wire of its leaf make that leaf a few ps later, and on the latest leaf that set the block's skew to 40.0 ps against a limit below 40. Each goes into the scan chain of its nearest 1.0 flip-flop, just ahead of it, and takes that flip-flop's scan enable. The chain lengths for the scan shift check are the 1.0 lengths plus the flip-flops added to each chain.
 
 Layout steps
 ------------

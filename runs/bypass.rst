@@ -1,7 +1,7 @@
-Runs bypass1 to bypass3: filter bypass ECO
+Runs bypass1 to bypass4: filter bypass ECO
 ==========================================
 
-The filter bypass ECO (release 1.1, Filter bypass ECO in ``doc/filter_bypass.rst``) was built three times on the release 1.0 database of run ``full7`` (``6_final.odb`` SHA-256 ``615b82529883cacb``), with 8 threads. Each run went through the edit, placement with every 1.0 cell locked, routing round 1 and the later rounds, fill and stream-out. The edit adds the same 108 cells in each run. The equivalence check of sign-off passed on the placed edit before the first run was routed (``--only equiv``, 6 of 6 items).
+The filter bypass ECO (release 1.1, Filter bypass ECO in ``doc/filter_bypass.rst``) was built four times on the release 1.0 database of run ``full7`` (``6_final.odb`` SHA-256 ``615b82529883cacb``), with 8 threads. Each run went through the edit, placement with every 1.0 cell locked, routing round 1 and the later rounds, fill and stream-out. The edit adds the same 108 cells in each run. The equivalence check of sign-off passed on the placed edit before the first run was routed (``--only equiv``, 6 of 6 items).
 
 bypass1: the read pointer
 -------------------------
@@ -145,3 +145,101 @@ The own clock check failed at SS: the status bit 111 flip-flop was hung on ``clk
 After the landing of ``99cd9e4``, ``make own-check-faults`` and ``make fault-views`` ran on the bypass3 layout (``CHECK_FROM=build/filter_bypass`` and the ``VIEWS_*`` paths of the ECO). Each check failed on its planted input as it should: ``FAIL xprop/out_valid``, ``FAIL scan/chain3``, ``FAIL vt/slvt``, ``FAIL clock/ss/u_lag_bank0_pixel0``, ``FAIL outline/die`` and ``FAIL views/lef/order``. Sign-off's two fault items (Vt share and outline) also ran on the ECO layout and passed.
 
 Not run on bypass3: the monitor's fault targets on the patched copy (they ran on the 1.0 RTL), and ``make signoff`` from a clean checkout.
+
+bypass4: the clock leaf
+-----------------------
+
+The placement step now hangs each new flip-flop on the nearest clock leaf whose flip-flops all arrive at least 5 ps before the latest 1.0 flip-flop (283.6 ps at SS on the 1.0 wires, without derates). 785 of 787 clock nets qualify, and status bit 111 moved from ``clknet_3_6`` to ``clknet_3_7__leaf_u_input.status_clk``. The other four new flip-flops kept their leaves. The ECO was built again from the edit in a clean clone (commit ``9726c71`` with the new placement step, committed as ``d9d65cc``), and its build folder was copied into the project for sign-off.
+
+.. code-block:: text
+
+   filter bypass round 1 output: setup -91.1 ps, hold 1.6 ps, 62 electrical misses
+   filter bypass round 2 output: setup 5.1 ps, hold 3.9 ps, 0 electrical misses
+   pass clock/ss/insertion min 245.9, max 284.5, mean 260.7 ps, limit 300 ps
+   pass clock/ss/skew 38.6 ps, limit 40 ps
+
+Round 1 repeated the bypass fan-out misses of bypass3 and round 2 repaired them the same way (2 inverters resized, 4 buffers, 12 hold buffers). Round 1 added 17 hold buffers, so the ECO adds 141 cells as before. Round 1 took 37.4 minutes and round 2 35.0 minutes.
+
+The copied build folder lacked the patched copy and its synthesis, which ``make filter_bypass`` did not build, and the first sign-off run on it stopped with an error in every function check (``there is no file build/filter_bypass/src/rtl/cfm_clock_gate.sv``). ``make filter_bypass`` now builds both, so ``make signoff`` does too (commit ``4929e27``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register inputs
+     - Setup at SS, 1.0 (ps)
+     - Setup at SS, bypass4 (ps)
+     - Hold at FF, 1.0 (ps)
+     - Hold at FF, bypass4 (ps)
+   * - filter stage of both lanes
+     - 275.0
+     - 92.8
+     - 9.8
+     - 9.9
+   * - operand register
+     - 120.1
+     - 120.9
+     - 22.8
+     - 22.6
+   * - product stage rows
+     - 5.2
+     - 5.1
+     - 30.5
+     - 30.5
+   * - status bits 100 and 102
+     - 267.5
+     - 220.1
+     - 51.6
+     - 62.6
+   * - status bit 111 (new)
+     -
+     - 219.1
+     -
+     - 39.4
+   * - other status and weight bits
+     - 32.9
+     - 30.9
+     - 11.3
+     - 10.4
+   * - ``filter_mode_q`` and the carry (new)
+     -
+     - 94.5
+     -
+     - 21.9
+   * - bit 111 of the ten slots
+     - 156.3
+     - 132.8
+     - 99.0
+     - 74.6
+   * - ``out_data[111]`` and ``second_q[111]``
+     - 135.6
+     - 15.4
+     - 27.5
+     - 27.5
+   * - every register input
+     - 5.2
+     - 5.1
+     - 1.9
+     - 3.9
+
+Sign-off of bypass4
+-------------------
+
+At commit ``4929e27``, with the bypass4 build in ``build/filter_bypass``:
+
+.. code-block:: text
+
+   make signoff-filter_bypass SIGNOFF_FLAGS=--record
+   PASS  frozen       9 of 9 items passed
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS filter_bypass: 30 passed; not applicable: antenna, rebuilt, levels, record
+   pass clock/ss/skew 38.6 ps, limit 40 ps
+   scan passed (22 s)
+   monitor passed (2 s)
+   views passed (129 s)
+
+   signoff run signoff/filter_bypass.toml --release
+   SIGNOFF PASS filter_bypass: 31 passed; not applicable: antenna, rebuilt, levels
+
+The goals: 141 cells added (at most 162), none removed, resized or moved, 468 nets routed again (at most 1,020). Setup +5.1 ps at SS, +128.6 at TT, +180.2 at FF; hold +18.7 ps at SS, +9.8 at TT, +3.9 at FF; shift setup +7.22 ns. Mutants 30 of 30 (one more proved equivalent) and 20 of 20. Power 33.2 mW, IR drop 0.88% and 0.82%. The view check passed 42 items, the Liberty views within 13.1 ps of flat timing. ``signoff/pending`` is empty.
+
+Not run on bypass4: the fault targets of the own checks and the view check (they ran on bypass3), the monitor's fault targets on the patched copy, and ``make signoff`` from a clean checkout, which builds release 1.0 and the ECO in one run.

@@ -1,4 +1,5 @@
 name,figure,value
+filter_bypass,bench_pairs_per_cycle,1
 filter_bypass,cell_area_um2,7282.55
 filter_bypass,core_area_um2,25218.5
 filter_bypass,die_area_um2,26669.2
@@ -6,7 +7,9 @@ filter_bypass,excepted_endpoints,0
 filter_bypass,exceptions,1
 filter_bypass,hold_slack_ns,0.003942
 filter_bypass,period_ns,0.941
+filter_bypass,power_mw,33.2292
 filter_bypass,setup_slack_ns,0.005148
+filter_bypass,synth_cells,46195
 filter_bypass,timed_endpoints,27720
 filter_bypass,wire_length_um,325511
 jewelry_cfm,bench_pairs_per_cycle,1
