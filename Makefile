@@ -222,6 +222,16 @@ signoff-1.0:
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
+# The fault targets of the own checks, the bench monitor and the view check
+# on the ECO build: the monitor's faults are planted in the patched copy.
+.PHONY: faults-$(ECO)
+faults-$(ECO): $(ECO)-src
+	@status=0; \
+	$(MAKE) --no-print-directory own-check-faults $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory fault-monitor $(ECO_MONITOR) MONITOR_SRC=$(ECO_SRC)/rtl MONITOR_DIR=build/monitor/$(ECO) || status=1; \
+	$(MAKE) --no-print-directory fault-views $(ECO_VIEWS) VIEWS_FAULTS=build/checks/$(ECO)/faults/views || status=1; \
+	exit $$status
+
 signoff-$(ECO):
 	@status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO) || status=1; \

@@ -242,4 +242,27 @@ At commit ``4929e27``, with the bypass4 build in ``build/filter_bypass``:
 
 The goals: 141 cells added (at most 162), none removed, resized or moved, 468 nets routed again (at most 1,020). Setup +5.1 ps at SS, +128.6 at TT, +180.2 at FF; hold +18.7 ps at SS, +9.8 at TT, +3.9 at FF; shift setup +7.22 ns. Mutants 30 of 30 (one more proved equivalent) and 20 of 20. Power 33.2 mW, IR drop 0.88% and 0.82%. The view check passed 42 items, the Liberty views within 13.1 ps of flat timing. ``signoff/pending`` is empty.
 
-Not run on bypass4: the fault targets of the own checks and the view check (they ran on bypass3), the monitor's fault targets on the patched copy, and ``make signoff`` from a clean checkout, which builds release 1.0 and the ECO in one run.
+At the landing of ``b5c6228`` these had not run on bypass4: the fault targets of the own checks and the view check (they ran on bypass3), the monitor's fault targets on the patched copy, and ``make signoff`` from a clean checkout, which builds release 1.0 and the ECO in one run.
+
+Fault targets on bypass4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make faults-filter_bypass`` (added after ``f4bcb56``; the monitor's fault targets take their RTL from ``MONITOR_SRC``) ran on the unchanged bypass4 build in 22 minutes. All 13 targets passed, each check failing on its planted input with the expected line:
+
+.. code-block:: text
+
+   pass fault-xprop the check failed with 'FAIL xprop/out_valid'
+   pass fault-scan the check failed with 'FAIL scan/chain3'
+   pass fault-vt the check failed with 'FAIL vt/slvt'
+   pass fault-clock the check failed with 'FAIL clock/ss/u_lag_bank0_pixel0'
+   pass fault-outline the check failed with 'FAIL outline/die'
+   pass fault-monitor-bound the check failed with 'FAIL monitor/lag/'
+   pass fault-monitor-compound the check failed with 'FAIL monitor/compound/'
+   pass fault-monitor-cover the check failed with 'FAIL monitor/cover/W2-R0/same'
+   pass fault-monitor-compound-limit the check failed with 'FAIL monitor/compound/'
+   pass fault-monitor-lag-limit the check failed with 'FAIL monitor/lag/'
+   pass fault-monitor-never the check failed with 'FAIL monitor/never/slot-wait'
+   pass fault-monitor-held the check failed with 'FAIL monitor/held/'
+   pass fault-views the check failed with 'FAIL views/lef/order'
+
+The four monitor patches apply unchanged to the patched copy. With the late lag write-back all ten runs of the patched bench, ``bypass`` included, fail the lag bound (9 against 8). With the bounds cut to 4 and 7, the ``bypass`` run fails both (5 and 8).

@@ -1,4 +1,6 @@
-MONITOR_DIR := build/monitor
+MONITOR_DIR ?= build/monitor
+# the RTL that the fault targets copy and plant their faults in
+MONITOR_SRC ?= rtl
 MONITOR_PYTHON ?= python3
 MONITOR_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 MONITOR_BUILD ?= $(MONITOR_DIR)/bench
@@ -45,7 +47,7 @@ fault-monitor:
 # a copy of the RTL with the lag write-back registered once more
 fault-monitor-bound:
 	@rm -rf $(MONITOR_DIR)/faults/rtl && mkdir -p $(MONITOR_DIR)/faults/rtl
-	@cp rtl/*.sv $(MONITOR_DIR)/faults/rtl/
+	@cp $(MONITOR_SRC)/*.sv $(MONITOR_DIR)/faults/rtl/
 	@patch -s -d $(MONITOR_DIR)/faults/rtl < tests/monitor/lag_writeback_late.patch
 	$(call monitor_expect_failure,check-monitor MONITOR_RTL=$(MONITOR_DIR)/faults/rtl \
 	  MONITOR_BUILD=$(MONITOR_DIR)/faults/bound,monitor-bound,FAIL monitor/lag/)
@@ -54,7 +56,7 @@ fault-monitor-bound:
 # workload run. Up to three cycles late stay within the bound on that run.
 fault-monitor-compound:
 	@rm -rf $(MONITOR_DIR)/faults/compound_rtl && mkdir -p $(MONITOR_DIR)/faults/compound_rtl
-	@cp rtl/*.sv $(MONITOR_DIR)/faults/compound_rtl/
+	@cp $(MONITOR_SRC)/*.sv $(MONITOR_DIR)/faults/compound_rtl/
 	@patch -s -d $(MONITOR_DIR)/faults/compound_rtl < tests/monitor/compound_write_late.patch
 	$(call monitor_expect_failure,check-monitor MONITOR_RTL=$(MONITOR_DIR)/faults/compound_rtl \
 	  MONITOR_BUILD=$(MONITOR_DIR)/faults/compound MONITOR_RUNS="test=workload",monitor-compound,FAIL monitor/compound/)
@@ -77,7 +79,7 @@ fault-monitor-lag-limit:
 # write-back and a fill can meet a stored read of its slot.
 fault-monitor-never:
 	@rm -rf $(MONITOR_DIR)/faults/never_rtl && mkdir -p $(MONITOR_DIR)/faults/never_rtl
-	@cp rtl/*.sv $(MONITOR_DIR)/faults/never_rtl/
+	@cp $(MONITOR_SRC)/*.sv $(MONITOR_DIR)/faults/never_rtl/
 	@patch -s -d $(MONITOR_DIR)/faults/never_rtl < tests/monitor/lag_entries_16.patch
 	$(call monitor_expect_failure,check-monitor MONITOR_RTL=$(MONITOR_DIR)/faults/never_rtl \
 	  MONITOR_BUILD=$(MONITOR_DIR)/faults/never,monitor-never,FAIL monitor/never/slot-wait)
@@ -85,7 +87,7 @@ fault-monitor-never:
 # a copy of the RTL whose packer takes a result one edge after it is written
 fault-monitor-held:
 	@rm -rf $(MONITOR_DIR)/faults/held_rtl && mkdir -p $(MONITOR_DIR)/faults/held_rtl
-	@cp rtl/*.sv $(MONITOR_DIR)/faults/held_rtl/
+	@cp $(MONITOR_SRC)/*.sv $(MONITOR_DIR)/faults/held_rtl/
 	@patch -s -d $(MONITOR_DIR)/faults/held_rtl < tests/monitor/packer_take_late.patch
 	$(call monitor_expect_failure,check-monitor MONITOR_RTL=$(MONITOR_DIR)/faults/held_rtl \
 	  MONITOR_BUILD=$(MONITOR_DIR)/faults/held,monitor-held,FAIL monitor/held/)
