@@ -206,7 +206,7 @@ The differences have three causes. Flat timing counts each budget from the refer
 
 The views leave the derates out of their input check arcs. With the 5% derates of sign-off applied on both sides, input slacks from the views are 20 to 49 ps better than flat sign-off, and the input hold of ``scan_in[6]`` reads 39.5 ps from the SS view against the 3.0 ps of sign-off. A chip that is timed with the views must therefore keep at least 50 ps of hold margin at the macro's inputs, or be timed flat with the routed netlist and SPEF. Output setup from the views is 15 to 17 ps worse than flat with derates, which is safe.
 
-The check has known limits. The obstruction test compares bounding boxes per layer, so obstructions with gaps would fail it falsely. Only the functional mode is compared, since no scan-shift Liberty view is written. Only a LEF fault (two pins that trade places) has been planted by make (``make fault-views``), and a pin moved to M4 was shown to fail once by hand. Faults in the Liberty, netlist or SPEF have not been planted. The flat session reads the kit's sequential Liberty as the flow does, while sign-off reads copies with the clock gates' conditions removed. The two agree to 0.1 ps on the worst output setup and hold paths, but they could differ on a path through a clock gate.
+The check has known limits. The obstruction test compares bounding boxes per layer, so obstructions with gaps would fail it falsely. Only the functional mode is compared, since no scan-shift Liberty view is written. ``make fault-views`` plants two faults: a LEF in which two pins trade places, and a fast-corner Liberty view written in one session with the slow and the fast corner loaded, which takes the slow corner's delays (the views of this block are written one corner a session). On the release 1.0 views and on those of the ECO the mixed view reads output hold 125 to 180 ps better than flat timing at FF, and the check fails on it. A pin moved to M4 was shown to fail once by hand. Faults in the netlist or SPEF have not been planted. The flat session reads the kit's sequential Liberty as the flow does, while sign-off reads copies with the clock gates' conditions removed. The two agree to 0.1 ps on the worst output setup and hold paths, but they could differ on a path through a clock gate.
 
 Estimates
 ---------

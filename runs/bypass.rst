@@ -266,3 +266,15 @@ Fault targets on bypass4
    pass fault-views the check failed with 'FAIL views/lef/order'
 
 The four monitor patches apply unchanged to the patched copy. With the late lag write-back all ten runs of the patched bench, ``bypass`` included, fail the lag bound (9 against 8). With the bounds cut to 4 and 7, the ``bypass`` run fails both (5 and 8).
+
+After run ``clean1``, ``fault-views`` gained a second fault, ``fault-views-corner``: the fast-corner Liberty view written in one session with the slow and the fast corner loaded, as a stock abstract step does (``scripts/views_mixed_corners.tcl``). The view check failed on it with the release 1.0 views and with the bypass4 views (about 5 minutes each):
+
+.. code-block:: text
+
+   fault: jewelry_cfm_ff.lib written with the ss and ff corners loaded
+   FAIL views/timing/ff/beamformer_out setup -173.2 ps, hold +179.9 ps (Liberty less flat, within 20 ps)
+   FAIL views/timing/ff/estimator_out setup -192.6 ps, hold +136.8 ps (Liberty less flat, within 20 ps)
+   FAIL views/timing/ff/through setup -124.1 ps, hold +126.2 ps (Liberty less flat, within 20 ps)
+   pass fault-views-corner the check failed with 'FAIL views/timing/ff/'
+
+The mixed view gives clock-to-output at FF from the slow corner (425 ps against 253 ps in the first arc of the clean view), so output hold at the parent would read up to 180 ps better than it is. The views of this block are written one corner a session (``flow/views.tcl``), and their FF output hold is within 8.9 ps of flat timing.

@@ -13,7 +13,7 @@ STA ?= sta
 PYTHON ?= python3
 VIEWS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: check-views fault-views
+.PHONY: check-views fault-views fault-views-order fault-views-corner
 
 # The Liberty slacks may differ from flat timing by VIEWS_TOLERANCE ps. Flat
 # timing counts the budgets from the reference register's late arrival for
@@ -43,8 +43,25 @@ define views_expect_failure
 	fi
 endef
 
-# two neighbouring pins of the north edge trade places in a copy of the LEF
 fault-views:
+	@status=0; for fault in fault-views-order fault-views-corner; do $(VIEWS_MAKE) $$fault || status=1; done; exit $$status
+
+# two neighbouring pins of the north edge trade places in a copy of the LEF
+fault-views-order:
 	@mkdir -p $(VIEWS_FAULTS)
 	@$(PYTHON) scripts/check_views.py --swap $(VIEWS_LEF) $(VIEWS_FAULTS)/jewelry_cfm.lef 'in_data[3]' 'in_data[4]'
-	$(call views_expect_failure,check-views VIEWS_LEF=$(VIEWS_FAULTS)/jewelry_cfm.lef VIEWS_WORK=$(VIEWS_FAULTS)/work,views,FAIL views/lef/order)
+	$(call views_expect_failure,check-views VIEWS_LEF=$(VIEWS_FAULTS)/jewelry_cfm.lef VIEWS_WORK=$(VIEWS_FAULTS)/work,views-order,FAIL views/lef/order)
+
+# a copy of the views whose fast-corner Liberty is written in a session with
+# both corners loaded
+fault-views-corner:
+	@rm -rf $(VIEWS_FAULTS)/corner && mkdir -p $(VIEWS_FAULTS)/corner
+	@cp $(VIEWS_DIR)/* $(VIEWS_FAULTS)/corner/
+	@env FAULT_DB=$(VIEWS_DB) FAULT_SPEF=$(VIEWS_DIR)/jewelry_cfm.spef FAULT_SDC=$(VIEWS_DIR)/jewelry_cfm_func.sdc \
+	  FAULT_LIB=$(VIEWS_FAULTS)/corner/jewelry_cfm_ff.lib $(OPENROAD) -no_init -exit scripts/views_mixed_corners.tcl \
+	  > $(VIEWS_FAULTS)/corner.plant.log 2>&1 || { tail -20 $(VIEWS_FAULTS)/corner.plant.log; exit 1; }
+	@if cmp -s $(VIEWS_DIR)/jewelry_cfm_ff.lib $(VIEWS_FAULTS)/corner/jewelry_cfm_ff.lib; then \
+	  echo "FAIL fault-views-corner the planted view equals the clean one"; exit 1; fi
+	@echo "fault: jewelry_cfm_ff.lib written with the ss and ff corners loaded"
+	$(call views_expect_failure,check-views VIEWS_DIR=$(VIEWS_FAULTS)/corner VIEWS_LEF=$(VIEWS_FAULTS)/corner/jewelry_cfm.lef \
+	  VIEWS_WORK=$(VIEWS_FAULTS)/corner-work,views-corner,FAIL views/timing/ff/)
