@@ -277,4 +277,4 @@ After run ``clean1``, ``fault-views`` gained a second fault, ``fault-views-corne
    FAIL views/timing/ff/through setup -124.1 ps, hold +126.2 ps (Liberty less flat, within 20 ps)
    pass fault-views-corner the check failed with 'FAIL views/timing/ff/'
 
-The mixed view gives clock-to-output at FF from the slow corner (425 ps against 253 ps in the first arc of the clean view), so output hold at the parent would read up to 180 ps better than it is. The views of this block are written one corner a session (``flow/views.tcl``), and their FF output hold is within 8.9 ps of flat timing.
+The mixed view gives clock-to-output at FF from the slow corner (425 ps against 253 ps in the first arc of the clean 1.0 view), so output hold at the parent would read up to 180 ps better than it is. The views of this block are written one corner a session (``flow/views.tcl``), and their FF output hold is within 8.9 ps of flat timing.
