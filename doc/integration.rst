@@ -154,7 +154,7 @@ The static IR drop of the block is 0.88% of the supply on ``VDD`` (6.13 mV, at t
 View check
 ----------
 
-``make check-views`` reads the views back after ``make views``, and ``make signoff`` runs it after the sign-off command. It holds the LEF to the frozen die, to the pin-order file (edge, order and M5 for every signal pin) and to M9 for the supply pins, and requires that the obstructions on M1 to M7 cover the bounding box of the block's wires and vias on each layer. It requires one cell with every port of the netlist and ``clk`` as its clock in each Liberty view, the netlist of the views to equal the one that sign-off read, and a ``D_NET`` in the SPEF for every net with two or more connections. The 22 nets with one connection (10 unused inputs, 4 clock nets and 8 SRAM output bits without a load) have none.
+``make check-views`` reads the views back after ``make views``, and ``make signoff`` runs it after the sign-off command. It holds the LEF to the frozen die, to the pin-order file (edge, order and M5 for every signal pin) and to M9 for the supply pins, and requires that the obstructions on M1 to M7 cover the bounding box of the block's wires and vias on each layer. It requires one cell with every port of the netlist and ``clk`` as its clock in each Liberty view, the netlist of the views to equal the one that sign-off read, a ``D_NET`` in the SPEF for every net with two or more connections, and the SPEF to equal, below its header, the parasitics that sign-off read at SS and at FF. The 22 nets with one connection (10 unused inputs, 4 clock nets and 8 SRAM output bits without a load) have none.
 
 It then times the Liberty cell alone in OpenSTA with the functional constraints, one corner a session, and compares the worst setup and hold slack of each port group with flat timing of the routed netlist and the sign-off SPEF at the same corner. The Liberty slacks are moved by the mean clock arrival at the block's registers, which the port budgets count from. Both sides are taken without derates, and a difference of up to 20 ps passes. On run ``full7`` the views agree with flat timing within 12.3 ps:
 
@@ -206,7 +206,7 @@ The differences have three causes. Flat timing counts each budget from the refer
 
 The views leave the derates out of their input check arcs. With the 5% derates of sign-off applied on both sides, input slacks from the views are 20 to 49 ps better than flat sign-off, and the input hold of ``scan_in[6]`` reads 39.5 ps from the SS view against the 3.0 ps of sign-off. A chip that is timed with the views must therefore keep at least 50 ps of hold margin at the macro's inputs, or be timed flat with the routed netlist and SPEF. Output setup from the views is 15 to 17 ps worse than flat with derates, which is safe.
 
-The check has known limits. The obstruction test compares bounding boxes per layer, so obstructions with gaps would fail it falsely. Only the functional mode is compared, since no scan-shift Liberty view is written. ``make fault-views`` plants two faults: a LEF in which two pins trade places, and a fast-corner Liberty view written in one session with the slow and the fast corner loaded, which takes the slow corner's delays (the views of this block are written one corner a session). On the release 1.0 views and on those of the ECO the mixed view reads output hold 125 to 180 ps better than flat timing at FF, and the check fails on it. A pin moved to M4 was shown to fail once by hand. Faults in the netlist or SPEF have not been planted. The flat session reads the kit's sequential Liberty as the flow does, while sign-off reads copies with the clock gates' conditions removed. The two agree to 0.1 ps on the worst output setup and hold paths, but they could differ on a path through a clock gate.
+The check has known limits. The obstruction test compares bounding boxes per layer, so obstructions with gaps would fail it falsely. Only the functional mode is compared, since no scan-shift Liberty view is written. ``make fault-views`` plants four faults: a LEF in which two pins trade places; a fast-corner Liberty view written in one session with the slow and the fast corner loaded, which takes the slow corner's delays (the views of this block are written one corner a session); a netlist in which one buffer has another drive strength, as if the views had been copied before a resize; and a SPEF in which the capacitances of one net are doubled, as if it came from another extraction. On the release 1.0 views and on those of the ECO the mixed view reads output hold 125 to 180 ps better than flat timing at FF, and the check fails on each of the four (run ``clean2``). A pin moved to M4 was shown to fail once by hand. A SPEF fault is found only by the comparison with sign-off's parasitics, so the check holds the views to the extraction that sign-off read and does not judge that extraction itself. The flat session reads the kit's sequential Liberty as the flow does, while sign-off reads copies with the clock gates' conditions removed. The two agree to 0.1 ps on the worst output setup and hold paths, but they could differ on a path through a clock gate.
 
 Estimates
 ---------

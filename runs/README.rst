@@ -219,4 +219,15 @@ Each row is one run of the flow. Slack figures are at the slow corner (SS, 0.63 
      - 54,699 and 54,840
      - 7,269 and 7,283
 
-The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) ``full2.rst`` (the second whole sign-off, the first from a clean clone), ``full3.rst`` (the balanced clock tree and the post-route stage) ``full5.rst`` (post-route rounds with electrical repair and clock trim, the first ``SIGNOFF PASS``, and its clean rebuild ``full6``) ``full7.rst`` (the release run of 1.0, with the frozen outline and the shared clock-edit code) ``record11.rst`` (the SRAM power counted once) ``bypass.rst`` (the filter bypass ECO of release 1.1, runs ``bypass1`` to ``bypass4``) and ``clean1.rst`` (1.0 and the ECO built and signed off in one run from a clean checkout). ``full4`` ran the post-route rounds without the clock trim and was stopped in its first detailed routing, once the trim was ready, so that one run would carry both. ``place2`` only gated the scan outputs, and ``full1`` was built on it.
+   * - ``clean2``
+     - ``65a45ca``, clean clone on a newly laid machine
+     - every stage of 1.0 and of the ECO to GDS and views, ``make signoff`` with ``--release``: ``SIGNOFF PASS`` for both configurations; own checks, monitor and view check pass; the same databases as ``clean1``
+     - +5.2 (1.0), +5.1 (ECO) (SS, extracted)
+     - 0
+     - +1.9 (1.0), +3.9 (ECO) (FF)
+     - 0
+     - 0 router markers, 0 DRC outside stock rules
+     - 54,699 and 54,840
+     - 7,269 and 7,283
+
+The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) ``full2.rst`` (the second whole sign-off, the first from a clean clone), ``full3.rst`` (the balanced clock tree and the post-route stage) ``full5.rst`` (post-route rounds with electrical repair and clock trim, the first ``SIGNOFF PASS``, and its clean rebuild ``full6``) ``full7.rst`` (the release run of 1.0, with the frozen outline and the shared clock-edit code) ``record11.rst`` (the SRAM power counted once) ``bypass.rst`` (the filter bypass ECO of release 1.1, runs ``bypass1`` to ``bypass4``) ``clean1.rst`` (1.0 and the ECO built and signed off in one run from a clean checkout) and ``clean2.rst`` (the same on a newly laid machine, with the view check's netlist and SPEF faults). ``full4`` ran the post-route rounds without the clock trim and was stopped in its first detailed routing, once the trim was ready, so that one run would carry both. ``place2`` only gated the scan outputs, and ``full1`` was built on it.

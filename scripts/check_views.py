@@ -417,11 +417,16 @@ def check_spef(args, ports, nets, connections, aliases):
          f"({' '.join(unused_ports[:4])} ...) and {len(unloaded)} driven nets without load "
          f"({' '.join(unloaded[:4])} ...), and {len(unconnected)} declared nets without connection")
 
-    signoff_spef = os.path.join(args.signoff, "parasitics", "SS.spef")
-    if os.path.exists(signoff_spef):
-        same = spef_body(signoff_spef) == spef_body(views_spef)
-        note(f"spef/signoff: the views' SPEF {'equals' if same else 'differs from'} sign-off's "
-             f"parasitics/SS.spef below the header")
+    # The views hand over one RC set, the one that sign-off read at each corner.
+    views_body = spef_body(views_spef)
+    for corner in CORNERS:
+        signoff_spef = os.path.join(args.signoff, "parasitics", f"{corner.upper()}.spef")
+        if not os.path.exists(signoff_spef):
+            report(False, f"spef/signoff/{corner}", f"{signoff_spef} missing")
+            continue
+        same = spef_body(signoff_spef) == views_body
+        report(same, f"spef/signoff/{corner}", f"the views' SPEF {'equals' if same else 'differs from'} "
+               f"sign-off's parasitics/{corner.upper()}.spef below the header")
 
 
 def spef_body(path):
@@ -589,6 +594,47 @@ def swap_pins(source, target, first, second):
     print(f"fault: {first} and {second} trade places in {target}")
 
 
+# planted fault: one buffer of the netlist is given another drive strength,
+# as if the views had been copied before a resize
+
+def resize_cell(source, target, cell="BUFx2_ASAP7_75t_R", other="BUFx3_ASAP7_75t_R"):
+    text = open(source).read()
+    match = re.search(rf"^(\s*){cell}(\s+\S+\s*\()", text, re.M)
+    if not match:
+        sys.exit(f"resize: no instance of {cell} in {source}")
+    text = text[:match.start()] + match.group(1) + other + match.group(2) + text[match.end():]
+    open(target, "w").write(text)
+    instance = match.group(2).split()[0]
+    print(f"fault: {instance} is {other} instead of {cell} in {target}")
+
+
+# planted fault: the capacitances of one net are doubled, as if the SPEF came
+# from another extraction
+
+def scale_net(source, target, factor=2.0):
+    lines = open(source).readlines()
+    names, net, in_cap, changed = {}, None, False, 0
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if net is None and line.startswith("*") and line[1:2].isdigit() and len(fields) == 2:
+            names[fields[0]] = fields[1]
+        elif line.startswith("*D_NET") and net is None and len(fields) == 3:
+            net = fields[1]
+            lines[number] = f"*D_NET {net} {float(fields[2]) * factor:g}\n"
+        elif net is not None and line.startswith("*CAP"):
+            in_cap = True
+        elif in_cap and line.startswith("*"):
+            break
+        elif in_cap and len(fields) >= 3:
+            fields[-1] = f"{float(fields[-1]) * factor:g}"
+            lines[number] = " ".join(fields) + "\n"
+            changed += 1
+    if not changed:
+        sys.exit(f"scale: no capacitance found for the first net of {source}")
+    open(target, "w").writelines(lines)
+    print(f"fault: {changed} capacitances of net {names.get(net, net)} multiplied by {factor:g} in {target}")
+
+
 # Anything that can't be read fails its item rather than ending the check.
 def guarded(name, function, *args):
     try:
@@ -600,6 +646,8 @@ def guarded(name, function, *args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--swap", nargs=4, metavar=("SOURCE", "TARGET", "PIN", "PIN"))
+    parser.add_argument("--resize", nargs=2, metavar=("SOURCE", "TARGET"))
+    parser.add_argument("--scale", nargs=2, metavar=("SOURCE", "TARGET"))
     parser.add_argument("--views", default=f"build/{DESIGN}/views")
     parser.add_argument("--lef")
     parser.add_argument("--db", default=f"build/{DESIGN}/6_final.odb")
@@ -616,6 +664,12 @@ def main():
     args = parser.parse_args()
     if args.swap:
         swap_pins(*args.swap)
+        return 0
+    if args.resize:
+        resize_cell(*args.resize)
+        return 0
+    if args.scale:
+        scale_net(*args.scale)
         return 0
     args.lef = args.lef or os.path.join(args.views, f"{DESIGN}.lef")
     os.makedirs(args.work, exist_ok=True)

@@ -13,7 +13,7 @@ STA ?= sta
 PYTHON ?= python3
 VIEWS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: check-views fault-views fault-views-order fault-views-corner
+.PHONY: check-views fault-views fault-views-order fault-views-corner fault-views-netlist fault-views-spef
 
 # The Liberty slacks may differ from flat timing by VIEWS_TOLERANCE ps. Flat
 # timing counts the budgets from the reference register's late arrival for
@@ -44,7 +44,7 @@ define views_expect_failure
 endef
 
 fault-views:
-	@status=0; for fault in fault-views-order fault-views-corner; do $(VIEWS_MAKE) $$fault || status=1; done; exit $$status
+	@status=0; for fault in fault-views-order fault-views-corner fault-views-netlist fault-views-spef; do $(VIEWS_MAKE) $$fault || status=1; done; exit $$status
 
 # two neighbouring pins of the north edge trade places in a copy of the LEF
 fault-views-order:
@@ -65,3 +65,19 @@ fault-views-corner:
 	@echo "fault: jewelry_cfm_ff.lib written with the ss and ff corners loaded"
 	$(call views_expect_failure,check-views VIEWS_DIR=$(VIEWS_FAULTS)/corner VIEWS_LEF=$(VIEWS_FAULTS)/corner/jewelry_cfm.lef \
 	  VIEWS_WORK=$(VIEWS_FAULTS)/corner-work,views-corner,FAIL views/timing/ff/)
+
+# a copy of the views whose netlist has one buffer at another drive strength
+fault-views-netlist:
+	@rm -rf $(VIEWS_FAULTS)/netlist && mkdir -p $(VIEWS_FAULTS)/netlist
+	@cp $(VIEWS_DIR)/* $(VIEWS_FAULTS)/netlist/
+	@$(PYTHON) scripts/check_views.py --resize $(VIEWS_DIR)/jewelry_cfm.v $(VIEWS_FAULTS)/netlist/jewelry_cfm.v
+	$(call views_expect_failure,check-views VIEWS_DIR=$(VIEWS_FAULTS)/netlist VIEWS_LEF=$(VIEWS_FAULTS)/netlist/jewelry_cfm.lef \
+	  VIEWS_WORK=$(VIEWS_FAULTS)/netlist-work,views-netlist,FAIL views/netlist/final)
+
+# a copy of the views whose SPEF has the capacitances of one net doubled
+fault-views-spef:
+	@rm -rf $(VIEWS_FAULTS)/spef && mkdir -p $(VIEWS_FAULTS)/spef
+	@cp $(VIEWS_DIR)/* $(VIEWS_FAULTS)/spef/
+	@$(PYTHON) scripts/check_views.py --scale $(VIEWS_DIR)/jewelry_cfm.spef $(VIEWS_FAULTS)/spef/jewelry_cfm.spef
+	$(call views_expect_failure,check-views VIEWS_DIR=$(VIEWS_FAULTS)/spef VIEWS_LEF=$(VIEWS_FAULTS)/spef/jewelry_cfm.lef \
+	  VIEWS_WORK=$(VIEWS_FAULTS)/spef-work,views-spef,FAIL views/spef/signoff/ss)
