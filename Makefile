@@ -135,6 +135,7 @@ $(BUILD_DIR)/views.inputs: $(BUILD_DIR)/6_final.odb FORCE
 # one corner a session, so that each Liberty view holds its own corner alone
 $(BUILD_DIR)/views/$(DESIGN).lef: $(BUILD_DIR)/views.inputs $(BUILD_DIR)/6_final.gds
 	$(call run,views_func,env VIEW_STEP=func $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run,views_func_941,env VIEW_STEP=func_941 $(OPENROAD) -no_init -exit flow/views.tcl)
 	$(call run,views_shift,env VIEW_STEP=shift $(OPENROAD) -no_init -exit flow/views.tcl)
 	$(call run,views_ss,env VIEW_STEP=ss $(OPENROAD) -no_init -exit flow/views.tcl)
 	$(call run,views_ff,env VIEW_STEP=ff $(OPENROAD) -no_init -exit flow/views.tcl)
@@ -164,23 +165,24 @@ FORCE:
 
 # continuous integration: functional sign-off, the flow through placement and the early constraint check
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-ECO_CONFIG := signoff/filter_bypass.toml
-CI_STEPS := ci-function ci-monitor ci-place ci-early ci-filter-bypass
+# one layout, signed off at two speed grades: 1.125 GHz (888 ps) and 1.0625 GHz (941 ps)
+SIGNOFF_CONFIG := signoff/$(DESIGN)_1125.toml
+SIGNOFF_CONFIG_941 := signoff/$(DESIGN).toml
+CI_STEPS := ci-function ci-function-941 ci-monitor ci-place ci-early
 
-.PHONY: ci ci-function ci-monitor ci-early ci-filter-bypass $(CI_STEPS)
+.PHONY: ci ci-function ci-function-941 ci-monitor ci-early $(CI_STEPS)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# the same RTL and bench under the 941 ps configuration's locked limits
+ci-function-941:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_941) --only lock,design,bench --out build/signoff/ci-function-941
 
 ci-monitor: check-monitor
 
 ci-early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb --out build/signoff/ci-early
-
-# the function checks of release 1.1 on the patched copy
-ci-filter-bypass: filter_bypass-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-filter-bypass
 
 ci:
 	@passed=0; failed=0; \
@@ -194,48 +196,33 @@ ci:
 -include scripts/checks.mk
 include scripts/monitor.mk
 include scripts/views.mk
-include eco/filter_bypass/filter_bypass.mk
 
-# the whole sign-off: every stage to GDS and the hand-off views of release
-# 1.0 and of the filter bypass ECO on it, the sign-off command for each, then
-# the project's own checks on each final layout, the bench monitor and the
-# read-back of the hand-off views (SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv)
+# the whole sign-off: every stage to GDS and the hand-off views, the sign-off
+# command at 888 ps and at 941 ps on the one database, then the project's own
+# checks on the final layout, the bench monitor and the read-back of the
+# hand-off views (SIGNOFF_FLAGS=--record renews runs/signoff.csv,
+# SIGNOFF_FLAGS=--release applies the release bars)
 SIGNOFF_FLAGS ?=
-ECO_CHECKS := CHECK_FROM=$(ECO_DIR) CHECK_DIR=build/checks/$(ECO)
-ECO_MONITOR := MONITOR_DESIGN=eco/$(ECO)/design.json MONITOR_RTL=$(ECO_SRC)/rtl MONITOR_BUILD=build/monitor/$(ECO)
-ECO_VIEWS := VIEWS_DIR=$(ECO_DIR)/views VIEWS_LEF=$(ECO_DIR)/views/$(DESIGN).lef VIEWS_DB=$(ECO_DIR)/6_final.odb \
-  VIEWS_NETLIST=$(ECO_DIR)/6_final.v VIEWS_SIGNOFF=build/signoff/$(ECO) VIEWS_WORK=build/checks/$(ECO)/views
 
-.PHONY: signoff signoff-1.0 signoff-$(ECO)
-signoff: finish views picture $(ECO)
+.PHONY: signoff signoff-1125 signoff-941 own-and-views
+signoff: finish views picture
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-$(ECO) || status=1; \
+	$(MAKE) --no-print-directory signoff-1125 || status=1; \
+	$(MAKE) --no-print-directory signoff-941 || status=1; \
+	$(MAKE) --no-print-directory own-and-views || status=1; \
 	exit $$status
 
-signoff-1.0:
+signoff-1125:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_1125
+
+signoff-941:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_941) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+
+# the own checks, the bench monitor and the view check (against the 888 ps
+# sign-off run's parasitics and timing)
+own-and-views:
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-monitor || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	exit $$status
-
-# The fault targets of the own checks, the bench monitor and the view check
-# on the ECO build: the monitor's faults are planted in the patched copy.
-.PHONY: faults-$(ECO)
-faults-$(ECO): $(ECO)-src
-	@status=0; \
-	$(MAKE) --no-print-directory own-check-faults $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory fault-monitor $(ECO_MONITOR) MONITOR_SRC=$(ECO_SRC)/rtl MONITOR_DIR=build/monitor/$(ECO) || status=1; \
-	$(MAKE) --no-print-directory fault-views $(ECO_VIEWS) VIEWS_FAULTS=build/checks/$(ECO)/faults/views || status=1; \
-	exit $$status
-
-signoff-$(ECO):
-	@status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-monitor $(ECO_MONITOR) || status=1; \
-	$(MAKE) --no-print-directory check-views $(ECO_VIEWS) || status=1; \
 	exit $$status

@@ -24,7 +24,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
-                 "+test=forwarding", "+test=limits", "+test=config", "+test=reset", "+test=backpressure"]
+                 "+test=forwarding", "+test=limits", "+test=config", "+test=reset", "+test=backpressure",
+                 "+test=bypass"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/cfm_model.sv",

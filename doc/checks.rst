@@ -176,7 +176,7 @@ Each check has a target that plants a fault in a copy of its input under ``build
 
 A fault run is meaningful only where the check passes on the clean input. ``fault-clock`` needs a database after clock tree synthesis, since before it the check already fails on the missing tree.
 
-``make faults-filter_bypass`` runs the fault targets on the filter bypass ECO: the five of the own checks on its build (``CHECK_FROM=build/filter_bypass``, logs under ``build/checks/filter_bypass/faults``), the seven of the bench monitor with their faults planted in the patched copy of the RTL and the ECO's design description (logs under ``build/monitor/filter_bypass/faults``), and the four of the view check on the ECO's views.
+Release 1.1 ran the same fault targets on its ECO build (``make faults-filter_bypass`` at its commit). Revision 2 has one database, so the targets above serve it.
 
 Bench monitor
 -------------

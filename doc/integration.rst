@@ -3,7 +3,7 @@ Jewelry-CFM integration notes
 
 Jewelry-CFM is delivered as one hard macro for each beamformer cluster. Its two wide streams meet the beamformer and the Doppler estimator on the north edge, and the clock, reset and scan pins enter on the south edge. Both neighbors abut the macro, so the streams run pin to pin without repeaters outside it.
 
-Release 1.1 (the filter bypass ECO, run ``bypass4``) keeps the outline, pins, pin order, clock tree buffers and supply straps of release 1.0, so the figures below, measured on release 1.0 (run ``full7``), hold for both unless a release is named. On release 1.1 the clock arrives at the flip-flops between 245.9 and 284.5 ps at SS (38.6 ps of skew, against 245.9 to 283.6 ps on 1.0), the SRAM clock pins stay within 13.0 ps of their lane flip-flops, power is 33.2 mW and the IR drop 0.88% on VDD and 0.82% on VSS. Its views are written by ``make filter_bypass`` to ``build/filter_bypass/views/`` and agree with flat timing within 13.1 ps per port group.
+Release 2.0 is one database, signed off at two speed grades: 1.125 GHz (888 ps) and 1.0625 GHz (941 ps). It keeps the outline, pins, pin order, SRAMs and power grid of releases 1.0 and 1.1, and it is built afresh from the revision 2 RTL, so its clock tree, cells and wires are its own. Figures below that name release 1.0 (run ``full7``) or release 1.1 (run ``bypass4``) describe those databases; the README gives the 2.0 figures and the run that made them. The hand-off views hold the functional constraints of each grade (``jewelry_cfm_func.sdc`` at 888 ps, ``jewelry_cfm_func_941.sdc`` at 941 ps); the Liberty views are written at 888 ps.
 
 Outline and pins
 ----------------

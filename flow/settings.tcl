@@ -1,5 +1,8 @@
 # synthesis
 set design jewelry_cfm
+# the functional period in ps that the flow closes at (1.125 GHz), read by
+# the functional constraints
+set func_period 888
 set vt_flavors {LVT RVT SLVT}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 set scan_flop_map {

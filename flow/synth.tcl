@@ -25,10 +25,8 @@ foreach lib $cell_libs {
   lappend liberty -liberty $lib
 }
 
-# the clock target comes from the functional constraints
-set sdc [open constraints/${design}_func.sdc]
-regexp {set clock_period ([0-9.]+)} [read $sdc] -> clock_period
-close $sdc
+# the clock target is the functional period that the flow closes at
+set clock_period $func_period
 
 # read
 foreach lib [concat $cell_libs $macro_libs] {

@@ -9,8 +9,15 @@ read_corners [expr {$step in {ss ff} ? $step : "ss"}]
 read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
 
-if {$step in {func shift}} {
-  read_sdc constraints/${design}_$step.sdc
+# func and shift are the modes at the flow's grade (888 ps); func_941 is the
+# functional mode at the 1.0625 GHz grade
+if {$step in {func func_941 shift}} {
+  if {$step eq "func_941"} {
+    set func_period 941
+    read_sdc constraints/${design}_func.sdc
+  } else {
+    read_sdc constraints/${design}_$step.sdc
+  }
   write_sdc -no_timestamp $views/written.sdc
 
   # The parent sets the drivers of the inputs. With them in place,

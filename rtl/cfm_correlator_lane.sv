@@ -7,6 +7,7 @@ module cfm_correlator_lane (
   input  logic [14:0]  x_i,
   input  logic [14:0]  x_q,
   input  logic         filter_load,
+  input  logic         filter_bypass,
   input  logic         product_load,
   input  logic         round_load,
   input  logic         result_load,
@@ -152,8 +153,14 @@ module cfm_correlator_lane (
   logic [29:0] filter_x;
   logic [65:0] filter_accumulators;
 
-  assign difference_i = {operand_x_i[14], operand_x_i} - {operand_word[14], operand_word[14:0]};
-  assign difference_q = {operand_x_q[14], operand_x_q} - {operand_word[29], operand_word[29:15]};
+  logic [14:0] previous_i;
+  logic [14:0] previous_q;
+
+  // the bypass clears x[n-1], so that y = x in every frame
+  assign previous_i = operand_word[14:0] & ~{15{filter_bypass}};
+  assign previous_q = operand_word[29:15] & ~{15{filter_bypass}};
+  assign difference_i = {operand_x_i[14], operand_x_i} - {previous_i[14], previous_i};
+  assign difference_q = {operand_x_q[14], operand_x_q} - {previous_q[14], previous_q};
 
   always_ff @(posedge filter_clk) begin
     filter_y_i <= difference_i;

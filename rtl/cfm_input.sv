@@ -36,6 +36,7 @@ module cfm_input #(
   output logic operand_load,
   output logic frame_first,
   output logic filter_load,
+  output logic filter_bypass,
   output logic product_load,
   output logic round_load,
   output logic result_load,
@@ -56,7 +57,7 @@ module cfm_input #(
   output logic status_write,
   output logic fill_bank,
   output logic [SLOT_BITS-1:0] fill_slot,
-  output logic [110:0] status_word,
+  output logic [111:0] status_word,
   output logic operand_forward,
   output logic [SLOTS-1:0] operand_slots,
   output logic result_write,
@@ -160,6 +161,7 @@ module cfm_input #(
   logic [3:0] angle_count_q;
   logic [4:0] frame_count_q;
   logic [10:0] tile_size_q;
+  logic filter_mode_q;
 
   // position
   logic [8:0] pair_q;
@@ -250,17 +252,19 @@ module cfm_input #(
   logic [3:0] angle_count_next;
   logic [4:0] frame_count_next;
   logic [10:0] tile_size_next;
+  logic filter_mode_next;
 
   assign register_number = head[59:56];
   assign value = head[31:0];
   assign config_write = head_kind == KIND_CONFIG;
-  assign register_known = register_number <= 4'd4;
+  assign register_known = register_number <= 4'd5;
 
   always_comb begin
     case (register_number)
       4'd2: value_legal = (value >= 32'd1) && (value <= 32'd8);
       4'd3: value_legal = (value >= 32'd4) && (value <= 32'd16);
       4'd4: value_legal = !value[0] && (value >= 32'd8) && (value <= 32'd1024);
+      4'd5: value_legal = value <= 32'd1;
       default: value_legal = 1'b1;
     endcase
   end
@@ -272,6 +276,7 @@ module cfm_input #(
   assign angle_count_next = (config_accepted && register_number == 4'd2) ? value[3:0] : angle_count_q;
   assign frame_count_next = (config_accepted && register_number == 4'd3) ? value[4:0] : frame_count_q;
   assign tile_size_next = (config_accepted && register_number == 4'd4) ? value[10:0] : tile_size_q;
+  assign filter_mode_next = (config_accepted && register_number == 4'd5) ? value[0] : filter_mode_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -280,12 +285,14 @@ module cfm_input #(
       angle_count_q <= 4'd1;
       frame_count_q <= 5'd4;
       tile_size_q <= 11'd8;
+      filter_mode_q <= 1'b0;
     end else if (status_issue) begin
       weights0_q <= weights0_next;
       weights1_q <= weights1_next;
       angle_count_q <= angle_count_next;
       frame_count_q <= frame_count_next;
       tile_size_q <= tile_size_next;
+      filter_mode_q <= filter_mode_next;
     end
   end
 
@@ -310,9 +317,9 @@ module cfm_input #(
   assign weight = weight_q;
 
   // status word, written into its slot at the next edge
-  logic [110:0] status_next;
+  logic [111:0] status_next;
   logic status_clk;
-  logic [110:0] status_word_q;
+  logic [111:0] status_word_q;
 
   assign status_next[31:0] = weights0_next;
   assign status_next[63:32] = weights1_next;
@@ -327,6 +334,7 @@ module cfm_input #(
   assign status_next[105:104] = head_kind;
   assign status_next[109:106] = config_write ? register_number : 4'd0;
   assign status_next[110] = tile_open;
+  assign status_next[111] = filter_mode_next;
 
   cfm_clock_gate u_status_gate (
     .clk(clk),
@@ -371,6 +379,7 @@ module cfm_input #(
   logic edge1_sample_q;
   logic edge1_status_q;
   logic edge1_lag_q;
+  logic edge1_bypass_q;
   logic edge1_fill_q;
   logic edge1_hit_q;
   logic edge1_use_partial_q;
@@ -382,6 +391,7 @@ module cfm_input #(
 
   logic edge2_sample_q;
   logic edge2_lag_q;
+  logic edge2_bypass_q;
   logic edge2_forward_q;
   logic edge2_frame_first_q;
   logic edge2_final_frame_q;
@@ -390,6 +400,7 @@ module cfm_input #(
   logic [SLOTS-1:0] edge2_operand_slots_q;
 
   logic edge3_lag_q;
+  logic edge3_bypass_q;
   logic edge3_final_frame_q;
   logic [8:0] edge3_pair_q;
   logic [SLOT_BITS-1:0] edge3_slot_q;
@@ -447,6 +458,7 @@ module cfm_input #(
     edge1_use_partial_q <= ~angle_zero;
     edge1_frame_first_q <= frame_zero;
     edge1_final_frame_q <= frame_last;
+    edge1_bypass_q <= filter_mode_q;
     edge1_pair_q <= pair_q;
     edge1_slot_q <= allocate_slot;
     edge1_operand_slots_q <= (lookup & hit) ? hit_slots : allocate_onehot;
@@ -454,11 +466,13 @@ module cfm_input #(
     edge2_forward_q <= edge1_hit_q & edge5_lag_q & edge1_operand_slots_q[edge5_slot_q];
     edge2_frame_first_q <= edge1_frame_first_q;
     edge2_final_frame_q <= edge1_final_frame_q;
+    edge2_bypass_q <= edge1_bypass_q;
     edge2_pair_q <= edge1_pair_q;
     edge2_slot_q <= edge1_slot_q;
     edge2_operand_slots_q <= edge1_operand_slots_q;
 
     edge3_final_frame_q <= edge2_final_frame_q;
+    edge3_bypass_q <= edge2_bypass_q;
     edge3_pair_q <= edge2_pair_q;
     edge3_slot_q <= edge2_slot_q;
 
@@ -499,6 +513,7 @@ module cfm_input #(
 
   // edges 4 to 7: correlator stages and result
   assign filter_load = edge3_lag_q;
+  assign filter_bypass = edge3_bypass_q;
   assign product_load = edge4_lag_q;
   assign round_load = edge5_lag_q;
   assign result_load = edge6_lag_q;

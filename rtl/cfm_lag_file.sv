@@ -25,7 +25,7 @@ module cfm_lag_file #(
   input  logic status_write,
   input  logic fill_bank,
   input  logic [SLOT_BITS-1:0] fill_slot,
-  input  logic [110:0] status_word,
+  input  logic [111:0] status_word,
 
   // lane operands (R0, R1)
   input  logic operand_forward,
@@ -207,7 +207,7 @@ module cfm_lag_file #(
   end
 
   // slot entries, written through one gate per slot
-  assign low_data0 = status_write ? {17'd0, status_word} : (fill_bank ? bank1_read_data0 : bank0_read_data0);
+  assign low_data0 = status_write ? {16'd0, status_word} : (fill_bank ? bank1_read_data0 : bank0_read_data0);
   assign low_data1 = fill_bank ? bank1_read_data1 : bank0_read_data1;
 
   for (genvar s = 0; s < SLOTS; s++) begin : slot

@@ -85,7 +85,7 @@ module cfm_output_packer #(
 
   always_comb begin
     if (head_kind == SLOT_STATUS) begin
-      stored_beat = {2'b01, 31'd0, head_data0[110:0]};
+      stored_beat = {2'b01, 30'd0, head_data0[111:0]};
     end else begin
       stored_beat = {2'b00, head_last, head_pair, head_sums1, head_data0[127:62]};
     end

@@ -57,6 +57,7 @@ module jewelry_cfm #(
   logic operand_load;
   logic frame_first;
   logic filter_load;
+  logic filter_bypass;
   logic product_load;
   logic round_load;
   logic result_load;
@@ -75,7 +76,7 @@ module jewelry_cfm #(
   logic status_write;
   logic fill_bank;
   logic [SLOT_BITS-1:0] fill_slot;
-  logic [110:0] status_word;
+  logic [111:0] status_word;
   logic operand_forward;
   logic [SLOTS-1:0] operand_slots;
   logic result_write;
@@ -115,6 +116,7 @@ module jewelry_cfm #(
     .operand_load(operand_load),
     .frame_first(frame_first),
     .filter_load(filter_load),
+    .filter_bypass(filter_bypass),
     .product_load(product_load),
     .round_load(round_load),
     .result_load(result_load),
@@ -225,6 +227,7 @@ module jewelry_cfm #(
     .x_i(sum0_i),
     .x_q(sum0_q),
     .filter_load(filter_load),
+    .filter_bypass(filter_bypass),
     .product_load(product_load),
     .round_load(round_load),
     .result_load(result_load),
@@ -241,6 +244,7 @@ module jewelry_cfm #(
     .x_i(sum1_i),
     .x_q(sum1_q),
     .filter_load(filter_load),
+    .filter_bypass(filter_bypass),
     .product_load(product_load),
     .round_load(round_load),
     .result_load(result_load),

@@ -40,6 +40,9 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_db $database
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+# the period of the grade that the flow closes at; the clock figures here do
+# not depend on it
+source flow/settings.tcl
 read_sdc constraints/jewelry_cfm_func.sdc
 
 # Arrivals are taken without the SDC's on-chip derates, which would

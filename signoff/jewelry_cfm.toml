@@ -13,6 +13,8 @@ gds = "$build/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/jewelry_cfm_func.sdc"]
+# the 1.0625 GHz grade of the one layout
+vars = { func_period = "941" }
 
 [[mode]]
 name = "shift"

@@ -20,6 +20,7 @@ package cfm_model_pkg;
     bit [31:0] angles;
     bit [31:0] frames;
     bit [31:0] tile_pixels;
+    bit [31:0] filter_mode;
 
     // position of the next sample beat
     int pair;
@@ -39,6 +40,7 @@ package cfm_model_pkg;
     longint r0[MaxPixels];
 
     bit [143:0] expected[$];
+    longint bypassed = 0;
 
     function new();
       reset();
@@ -50,6 +52,7 @@ package cfm_model_pkg;
       angles = 1;
       frames = 4;
       tile_pixels = 8;
+      filter_mode = 0;
       pair = 0;
       angle = 0;
       frame = 0;
@@ -86,6 +89,7 @@ package cfm_model_pkg;
         4'd2: return value >= 1 && value <= 8;
         4'd3: return value >= 4 && value <= 16;
         4'd4: return value >= 8 && value <= 1024 && !value[0];
+        4'd5: return value <= 1;
         default: return 1'b0;
       endcase
     endfunction
@@ -110,14 +114,15 @@ package cfm_model_pkg;
       word[105:104] = kind;
       word[109:106] = number;
       word[110] = tile_open();
+      word[111] = filter_mode[0];
       word[143:142] = 2'd1;
       return word;
     endfunction
 
     function void configure(bit [3:0] number, bit [31:0] value);
       bit [3:0] errors = '0;
-      errors[ErrorUnknown] = number > 4;
-      errors[ErrorRange] = number <= 4 && !legal(number, value);
+      errors[ErrorUnknown] = number > 5;
+      errors[ErrorRange] = number <= 5 && !legal(number, value);
       errors[ErrorInside] = tile_open();
       if (errors == 0) begin
         case (number)
@@ -126,6 +131,7 @@ package cfm_model_pkg;
           4'd2: angles = value;
           4'd3: frames = value;
           4'd4: tile_pixels = value;
+          4'd5: filter_mode = value;
           default: ;
         endcase
       end
@@ -148,6 +154,8 @@ package cfm_model_pkg;
 
       x_i = partial_i[index];
       x_q = partial_q[index];
+
+      // frame 0 starts from x[-1] = x[0] and y[-1] = 0, so the filter gives y[0] = 0
       if (frame == 0) begin
         last_x_i[index] = x_i;
         last_x_q[index] = x_q;
@@ -156,11 +164,16 @@ package cfm_model_pkg;
         r1_real[index] = 0;
         r1_imag[index] = 0;
         r0[index] = 0;
-        return;
       end
 
-      y_i = x_i - last_x_i[index];
-      y_q = x_q - last_x_q[index];
+      // writes land only between tiles, so the register holds the mode the tile started with
+      if (filter_mode[0]) begin
+        y_i = x_i;
+        y_q = x_q;
+      end else begin
+        y_i = x_i - last_x_i[index];
+        y_q = x_q - last_x_q[index];
+      end
       term_real = longint'(y_i) * last_y_i[index] + longint'(y_q) * last_y_q[index];
       term_imag = longint'(y_q) * last_y_i[index] - longint'(y_i) * last_y_q[index];
       term_power = longint'(y_i) * y_i + longint'(y_q) * y_q;
@@ -193,6 +206,7 @@ package cfm_model_pkg;
         word[140:132] = pair[8:0];
         word[141] = pair == pairs - 1;
         expected.push_back(word);
+        if (filter_mode[0]) bypassed++;
       end
 
       pair++;
