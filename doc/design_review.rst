@@ -114,3 +114,60 @@ The plan of the filter bypass ECO (release 1.1) was reviewed once before the ECO
      - Specification, Accumulator bound.
 
 Cases that held: the three pairs before a boundary write keep the old mode and the next tile's first pair takes the new one, with no idle cycle for an odd P; the status bit for writes of 0, 1, 2, 0xFFFFFFFF, a register 6 write, a status request and a reserved beat, with bits 141:112 zero; reset in mid-tile clears the register and the carry, and the next tile is filtered; frame 0 in both modes at E = 4 and 16; hits, misses and the D = 4 forward all pass the clear, since it follows the operand register; the W0 status term is gated by the status write; the bound holds in both modes; the edit table adds up to 108 cells. The review did not read the netlist, the scripts or any slack beyond the three that the plan quotes.
+
+Revision 2 plan
+---------------
+
+The plan of revision 2 (Jewelry-CFM specification, Revision 2) was reviewed once before the revision 2 RTL was settled, from the requirements, the specification and the physical side of the plan alone, by working concrete cases through it: the lag write-back with copied registers and early decodes, forwarding at D = 4 with 8-pixel tiles, the filter bypass at frame 0 and across a mode write at a tile boundary, reset in mid-tile, the timing budget of each changed stage at 888 ps with 28 ps of uncertainty and 5% derates, and the SRAM paths. The review did not read the RTL, the testbench, the scripts or the run records. Each row gives the failing case, the fix or the reason for none, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The plan called the packer's forward test "the OR of the one-hot result write with the one-hot head". Read literally, the test is true whenever any slot is written, so at P = 4 with one angle a result slot at the head would be taken at I+1 to I+5 with its stale data.
+     - serious (wording)
+     - The test is the OR over the slots of the head bit AND the result-write bit, one AND-OR level, as the RTL builds it (``|(result_slots & head_slots)``). The specification now says so.
+     - Testbench runs ``forwarding`` and ``workload`` (the D = 4 forward into R2 and R3), bit-exact on the RTL and the netlists.
+   * - 2
+     - The plan did not say whether the four read-pointer copies of the input buffer are reset. Unreset, a copy left at 1 by a reset after an odd number of issues would select entry 1 for good, so the first configuration write after reset would load stale weights.
+     - serious (wording)
+     - The copies are cleared with the write pointer, as the original was, and each toggles on every issue. The specification's plan now names their reset.
+     - Testbench run ``reset`` (reset in mid-traffic in every phase, configuration writes first after reset), the four-state reset simulation of the own checks.
+   * - 3
+     - The plan gave no load or reset rule for the one-hot slot-write registers. A clock-gated ``high_selects`` that kept a stale bit would give a later status word the lane's data, and a stale ``high_writes`` bit would hold a slot's clock gate open.
+     - moderate
+     - The three registers load at every edge, without a clock gate, from decodes qualified by the pipeline's valid bits, and they are reset. The specification now states it.
+     - Testbench runs ``config`` (status requests after a tile) and ``reset``, and the four-state reset simulation.
+   * - 4
+     - Most copies load what their original loads, and flat synthesis merges equal flip-flops, so the fan-out trees could come back. The plan's count of 128 flip-flops did not match the copies it listed (about 285).
+     - moderate
+     - Every copy is named ``*_copy*`` and synthesis keeps the flip-flops of such registers (``flow/synth.tcl``). The first synthesis without it merged most of the lane copies (960 to 969 flip-flops in lane 0); with it the netlist holds 6,814 flip-flops against 6,497 (317 more) and 111 um\ :sup:`2` more cell area, and the starting utilization is 52.7%. The specification gives these figures.
+     - Synthesis report of each run, the floorplan check's starting utilization.
+   * - 5
+     - The held write-back clock gate was left to the flow because its enable depends on the issue decision of the same edge. Only the choice of the SRAM write needs that decision: the held register could load at every non-final-frame result of its bank from a registered enable, with the decision kept on a write-pending flip-flop.
+     - moderate
+     - Not taken into revision 2: the flow met this enable after the clock tree in runs ``base888`` (+10.0 ps) and ``rev2`` (above the fifth-worst path, +16.0 ps), and the change alters the bank-write logic that the RTL assertions and the bench monitor's write-back bound check. It is the first change if the gate's slack is negative on a routed revision 2 database.
+     - Sign-off timing of the revision 2 database (the enable is a gating check of ``u_lag_file.u_held_gate``).
+   * - 6
+     - The SRAM read paths were left unchanged without a figure. With the fill and partial-sum selects copied, the path launched at the SRAM clock becomes the worst at those registers, on typical-only views with 10% derates, which may understate the slow-corner access.
+     - moderate
+     - The structural reason is now written: a cycle added to the lag read breaks the lag bound, and one added to the compound read moves the write onto the next read of the same word at P = 4. The slacks of paths from the SRAM outputs are measured on the routed database and given in its run record as estimates; a figure below zero goes to ``tb/pending``.
+     - Run record of the revision 2 build (SRAM-launched paths at SS).
+   * - 7
+     - The plan's table of ``grade888`` showed nine negative worst slacks and a filter-stage row at +39.8 ps, so it did not account for its 12 groups.
+     - minor
+     - The table now names all 12 groups (some rows hold two) and marks the filter stage as a group above zero, kept because its 275 ps of release 1.0 shrank to +39.8 ps through the bypass fan-out.
+     - ``runs/grade888.rst`` lists every group with its count, worst slack and cause.
+   * - 8
+     - Several derived figures were still at 941 ps: the reset's budgets into ``in_ready`` and ``out_valid`` (387 and 339 ps, now 334 and 286 ps), the scan port budget (a quarter of the period, 222 ps at 888 ps) and the margin of a lag write straight from the saturating add (about 13 ps at 941 ps, about -40 ps at 888 ps).
+     - minor
+     - The specification and the physical design document give these figures at both periods.
+     - Sign-off timing of both configurations (port budgets from the locked limits).
+
+Cases that held: the lag write-back lands 7 or 8 cycles after its bank read, since no register was added between the read and the write-back; forwarding at D = 4 with 8-pixel tiles, with the one-hot result write loaded at I+1 for the write at I+2 and only one result write per edge; the filter mode copied with the operand at edge 3 from the edge-2 flip-flop keeps its pair through non-final angles, status beats and a mode write at a tile boundary with one angle, and frame 0 in bypass gives y[0] = x[0] with a zero R1 term; reset in mid-tile, where the data copies are qualified by reset valid bits and cannot write or select before the first beat issues; the slot clock-gate enables, which now start at a flip-flop and keep about 330 ps by the review's estimate; the SRAM writes from registers; the throughput, the compound bound and LAG_ENTRIES, since the issue rules are unchanged. The product stage with the copies and the packer's head-kind select were left open by the review, to be settled by placed and routed timing.

@@ -180,6 +180,16 @@ Scan
 
 Every flop is mapped to a cell that has a scan twin (``DFFHQx4`` is not used), and the floorplan step replaces each ``DFFHQNx1`` to ``DFFHQNx3`` by ``SDFHx1`` to ``SDFHx3`` of the same flavour, with its shift enable on ``scan_en``. After global placement the scan flops are ordered along a serpentine over horizontal bands of eight rows (2.16 um), and the order is cut into 8 chains of equal length from ``scan_in[i]`` to ``scan_out[i]``. A chain never ends on a register that samples an input port directly. Each ``scan_out`` is the chain's last output ANDed with ``scan_en``. The tie cell that held ``scan_out`` low in the RTL is removed, or renamed where it also drives other constants, so that no net keeps a port's name. ``SDFH`` has only an inverted output, so every stage of a chain inverts. The SRAMs and clock gates are not scanned, and the SRAM chip enables are forced off while ``scan_en`` is high.
 
+Revision 2 timing
+-----------------
+
+Revision 2 builds the one layout at 888 ps (``func_period`` in ``flow/settings.tcl``), and the same database is signed off at 888 and at 941 ps. Run ``grade888`` (``runs/grade888.rst``) timed the routed release 1.1 database at 888 ps and found 12 groups below zero at SS, from 941 ps sizing of cells that the ECO of release 1.1 kept, fan-out trees behind single select registers, clock-gate enables decoded in the cycle that they gate, and the reset's port path. The RTL side of the plan is in the Jewelry-CFM specification, Revision 2. The physical side:
+
+* Vt mix: the flow keeps LVT for the flip-flops and the clock tree and lets synthesis and repair choose among LVT, RVT and SLVT. Release 1.1 used 11.7% SLVT against the cap of 32%; the repair at 888 ps takes more, and the Vt check holds the share under the cap. No flavour is forced, because the share is spent where the repair finds slack missing.
+* Lanes against the register file: the floorplan is kept. The register-file halves sit in the lag-bank channels beside their lanes, and no group of ``grade888`` is a long wire between them; the fill and read-data groups come from fan-out, which the copies take away.
+* Clock tree: the flow is kept. A clock gate sits at the root of its gated branch, so its clock pin arrives 130 to 200 ps before the leaves, and an enable decoded in the cycle that it gates loses that time. The plan moves the slot decodes into registers rather than skewing the tree.
+* Macro positions, the power grid, the pins and every other flow setting are kept. A change needs a reason from a report of a revision 2 run, recorded in its run record.
+
 Constraints
 -----------
 
@@ -194,7 +204,7 @@ The constraints are one file per mode and a common file, arranged by clock and i
      - ``scan_en``
    * - ``constraints/jewelry_cfm_func.sdc``
      - functional (sign-off)
-     - 941 ps
+     - ``func_period``: 888 ps in the flow and the 1.125 GHz sign-off configuration, 941 ps in the 1.0625 GHz one
      - held at 0
    * - ``constraints/jewelry_cfm_shift.sdc``
      - scan shift (sign-off)
@@ -230,12 +240,12 @@ All budgets count from the mean clock arrival at the registers, through ``at_mea
      - 150 ps
      - see below
    * - ``scan_en``, ``scan_in`` (input), ``scan_out`` (output)
-     - 25% of the period (235 ps functional, 2.5 ns shift)
+     - 25% of the period (222 ps functional at 888 ps, 235 ps at 941 ps, 2.5 ns shift)
      - see below
 
 The stream budgets are the same in the shift mode, so that every port is constrained in both modes.
 
-``rst_n`` comes from a register of the SoC reset logic in the abutting neighbour, close to the south pin. Its 150 ps covers that register's clock-to-output at the slow corner and the neighbour's port buffer, with margin. The budget matters because ``in_ready`` and ``out_valid`` are their flops ANDed with the raw ``rst_n``, so ``rst_n`` has a combinational path across the die to the north edge. That path has 941 - 28 - 150 - 424 = 339 ps to ``out_valid`` and 941 - 28 - 150 - 376 = 387 ps to ``in_ready``. The two reset pipeline registers near the south pin take ``rst_n`` with most of the cycle to spare.
+``rst_n`` comes from a register of the SoC reset logic in the abutting neighbour, close to the south pin. Its 150 ps covers that register's clock-to-output at the slow corner and the neighbour's port buffer, with margin. The budget matters because ``in_ready`` and ``out_valid`` are their flops ANDed with the raw ``rst_n``, so ``rst_n`` has a combinational path across the die to the north edge. That path has 888 - 28 - 150 - 424 = 286 ps to ``out_valid`` and 888 - 28 - 150 - 376 = 334 ps to ``in_ready`` at 888 ps (339 and 387 ps at 941 ps). The two reset pipeline registers near the south pin take ``rst_n`` with most of the cycle to spare.
 
 The scan ports link the chains of neighbouring blocks through the SoC test network. A quarter of the period on each side leaves half of the shift cycle for the routing between blocks, and in the functional mode the same fraction keeps the ports constrained without shaping the logic.
 

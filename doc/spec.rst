@@ -1,7 +1,7 @@
 Jewelry-CFM specification
 =========================
 
-Jewelry-CFM is the color flow engine that sits between one beamformer cluster and its Doppler estimator in an ultrafast ultrasound scanner. It compounds the tilted plane-wave angles of each frame into one image per frame, removes stationary clutter with a first-difference filter along the ensemble, and accumulates the lag-one autocorrelation R1 and the power R0 of every pixel. The estimator turns R1 and R0 into velocity and power. The engine takes one pixel pair per cycle at 1.0625 GHz (941 ps), which gives about 500 color frames per second on a 32,768-pixel box at 8 angles and 16 frames. It is hardened as one flat ASAP7 macro with six SRAMs. The ports, beat formats and registers are defined in the Jewelry-CFM interface document, the floorplan, power grid and constraints in the Jewelry-CFM physical design document.
+Jewelry-CFM is the color flow engine that sits between one beamformer cluster and its Doppler estimator in an ultrafast ultrasound scanner. It compounds the tilted plane-wave angles of each frame into one image per frame, removes stationary clutter with a first-difference filter along the ensemble, and accumulates the lag-one autocorrelation R1 and the power R0 of every pixel. The estimator turns R1 and R0 into velocity and power. The engine takes one pixel pair per cycle. Revision 2 (release 2.0) is the 1.125 GHz speed grade (888 ps) of the release 1.1 function, and the same layout is signed off at the specification's 1.0625 GHz (941 ps) as well; at 1.0625 GHz a pair per cycle gives about 500 color frames per second on a 32,768-pixel box at 8 angles and 16 frames. It is hardened as one flat ASAP7 macro with six SRAMs. The ports, beat formats and registers are defined in the Jewelry-CFM interface document, the floorplan, power grid and constraints in the Jewelry-CFM physical design document.
 
 Units
 -----
@@ -113,7 +113,7 @@ The input buffer holds up to two beats. ``in_ready`` is a flip-flop that is set 
 
 The beat at the head of the buffer issues at an edge when it is allowed to, and leaves the buffer at that edge. Edge numbers in this document count from the edge at which the input port accepts a beat (edge 0). With an empty buffer the beat issues at edge 1.
 
-Position counters hold the pair index p (0 to P-1), the angle a and the frame f of the next sample beat. Each sample issue advances them, pair first, then angle, then frame. After the last pair of the final angle of frame E-1 they return to zero and the tile count increments. A tile is open while any counter is nonzero. The tile configuration (P, A, E, the weights and the filter mode) is read at issue and carried with each pair, so a configuration write between tiles never reaches a pair in flight. The filter mode acts at the filter stage, three edges after issue, so it travels with the pair in three flip-flops beside the other pair control (edges 1 to 3), and the lanes take it from the third.
+Position counters hold the pair index p (0 to P-1), the angle a and the frame f of the next sample beat. Each sample issue advances them, pair first, then angle, then frame. After the last pair of the final angle of frame E-1 they return to zero and the tile count increments. A tile is open while any counter is nonzero. The tile configuration (P, A, E, the weights and the filter mode) is read at issue and carried with each pair, so a configuration write between tiles never reaches a pair in flight. The filter mode acts at the filter stage, three edges after issue, so it travels with the pair in two flip-flops beside the other pair control (edges 1 and 2), and each lane loads its own copy with the pair's operand at edge 3 (revision 2; release 1.1 held a third shared flip-flop that drove both lanes).
 
 A pair of index p belongs to bank b = p mod 2, at word p div 2, in both the compound and the lag banks.
 
@@ -189,7 +189,7 @@ A pair issued at edge I that is not at the final frame is written back into lag 
 
 At most one write per bank waits, for the same reason as in the compound banks, and a bank is asked for at most one write per edge, because its two candidates (the pairs issued at I and I-1) would be same-bank issues in consecutive cycles. At the end of every final-angle pass a waiting write of one bank and a timely write of the other bank fall on one edge. They go to different macros from different registers.
 
-The write-back is registered on purpose. A write straight from the saturating add into the SRAM at edge 7 would leave about 13 ps at the slow corner for on-chip variation on the clock paths, after the 28 ps of uncertainty and 40 ps of SRAM-to-lane skew.
+The write-back is registered on purpose. A write straight from the saturating add into the SRAM at edge 7 would leave about 13 ps at the slow corner at 941 ps, and about -40 ps at 888 ps, for on-chip variation on the clock paths, after the 28 ps of uncertainty and 40 ps of SRAM-to-lane skew.
 
 Register file
 -------------
@@ -292,7 +292,7 @@ Reset
 Modes, scan and clocks
 ----------------------
 
-There is one clock, ``clk``, and no asynchronous input besides the scan ports in shift. The functional mode runs at 941 ps with ``scan_en`` held low. The scan shift mode runs at 10 ns with ``scan_en`` held high. Capture is not a signed-off mode.
+There is one clock, ``clk``, and no asynchronous input besides the scan ports in shift. The functional mode runs at 888 ps (1.125 GHz) with ``scan_en`` held low, and the same layout is also signed off at 941 ps (1.0625 GHz). The scan shift mode runs at 10 ns with ``scan_en`` held high. Capture is not a signed-off mode.
 
 Every flip-flop is a kit scan flip-flop in one of 8 chains, stitched by placement, from ``scan_in`` to ``scan_out`` on the south edge. The SRAMs are not scanned, and their chip enables are forced off while ``scan_en`` is high. Each ``scan_out`` pin is the last flip-flop of its chain ANDed with ``scan_en``, so the scan outputs stay low in functional operation, as the RTL (which ties them low) states. After a shift the engine must be reset.
 
@@ -320,6 +320,49 @@ The register-file depth was set from the first synthesis of the full design at t
      - 6,492
 
 LAG_ENTRIES is 20 (10 slots). The design stays below 50,000 cells as placed at the largest accepted depth, so the planned size of the block is corrected to about 45,000 placed standard cells before clock-tree synthesis and hold repair, which add a few thousand. The two extra slots add no rate, since 8 slots already keep the full rate, and they give margin against a write-back that waits.
+
+Revision 2: the 1.125 GHz grade
+-------------------------------
+
+Revision 2 keeps the function, the outline, the pins and their order, the SRAMs, the power grid and the limits of release 1.1, and cuts the functional period from 941 to 888 ps. The beamformer input budget (376 ps), the estimator output budget (424 ps) and the clock uncertainty (28 ps setup, 8 ps hold) stay absolute, so every register-to-register path loses 53 ps and the port paths lose 53 ps of their window. Run ``grade888`` timed the routed release 1.1 database at 888 ps: 482 endpoints below zero at SS in 12 groups, worst -47.9 ps, and no hold or electrical miss at FF. Its groups and causes set the plan below. Each change keeps every result bit-exact, the throughput of one pair per cycle, the compound bound (a sum back in its bank at most 6 cycles after acceptance), the lag bound (a write-back at most 8 cycles after its bank read, 8 now, so no stage is added to the lag loop) and LAG_ENTRIES = 20. No edge of the pipeline table moves: every change is a copy of a register or a decode moved one edge earlier into a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group in ``grade888`` (worst)
+     - Cause
+     - Change in revision 2
+   * - filter stage (+39.8 ps, not below zero; 275 ps in release 1.0, 222 ps at 888 ps)
+     - one filter-mode flip-flop of the pair control drives the subtrahend clear of both lanes (60 gates)
+     - each lane loads its own copy of the mode with the operand at edge 3, from the pair control's edge-2 flip-flop; the copy drives the 30 clear gates of its lane only
+   * - product stage, lane 1 (-47.9 ps)
+     - a Booth digit register drives the rows of two products, and each multiplicand bit the rows of three
+     - the filter stage registers a copy of each product's two multiplicands and two Booth codes (real, imaginary and power: 6 x 16 bits and 6 x 8 digits per lane, against 2 x 16 and 4 x 8), so that a register drives the rows of one product; the recoding stays in the filter stage and the product stage keeps the row select and four carry-save levels
+   * - lag fill into the register-file entries of pixel 1 (-42.0 ps) and pixel 0 (-29.2 ps), and into the compound partial sum (-4.4 ps)
+     - one bank flip-flop selects all 256 fill bits and the 60 partial-sum bits through five buffer levels
+     - 16 copies of the bank bit for the fill (one per 16 bits), 2 for the partial sum and 8 copies of the status flag for the fill's status select, each loaded as the original
+   * - ``result_load`` into the slot clock-gate enables (-23.7 ps)
+     - the result write is decoded from the slot number at edge 7 and buffered to the slot's 256-bit data select before the enable
+     - the fill and status writes of edge 2 and the result writes of edge 7 are decoded one edge earlier into one-hot registers (``low_writes``, ``high_writes``); the data select of the result write has its own copy (``high_selects``); the packer's forward test becomes the OR over the slots of the one-hot head bit AND the one-hot result-write bit. The three registers load at every edge, without a clock gate, from decodes qualified by the pipeline's valid bits, and they are reset
+   * - input head select into ``status_word`` (-22.1 ps) and ``weights`` (-19.4 ps)
+     - one read-pointer flip-flop selects all 64 bits of the head (fan-out 74)
+     - four copies of the read pointer, one per 16 bits of the head, each reset with the write pointer and toggled at every issue, as the original was
+   * - packer output select into ``out_data`` (-37.6 ps) and the second entry (-8.1 ps)
+     - the head slot's kind and the forward decision pass through the one-hot head and a buffer tree of 144 bits
+     - the forward decision becomes one AND-OR level, the OR over the slots of the head bit AND the result-write bit (above); the head kind select is left to the flow, which met it at +4.0 ps after the clock tree in a fresh build of the release 1.1 RTL at 888 ps (run ``base888``)
+   * - held write-back clock gate (-30.6 ps)
+     - the held write-back is enabled by this cycle's bank read, 17 levels of issue logic
+     - not changed: the enable depends on the issue decision of the same edge; the flow repairs it (+10.0 ps after the clock tree in run ``base888``). A registered load of the held register with a write-pending flip-flop is the change held in reserve (Jewelry-CFM design review, Revision 2 plan, row 5)
+   * - reset into ``in_ready`` (-14.9 ps) and ``out_valid`` (-11.8 ps)
+     - a port-to-port path across the die sized at 941 ps
+     - not changed in the RTL, since the specification ANDs ``rst_n`` at both ports: the flow sizes it at 888 ps
+   * - register-file read into the operand register, SRAM paths
+     - not below zero at 888 ps in ``grade888``; the forward recurrence of the lag loop is the critical recurrence of the block
+     - not changed: a cycle added to the lag read breaks the lag bound, and one added to the compound read moves the write onto the next read of the same word at P = 4. The SRAM paths are estimates on typical-only views with 10% derates; their slacks are given in the run record of each revision 2 build
+
+Rejected: a one-hot form of the Booth digit (four row selects in place of sign, once and twice) removes the XOR from each row bit, but it added 357 um\ :sup:`2` at synthesis and brought the starting utilization to 53.3%, outside the floorplan check's window of 52% plus or minus one point. Synthesis keeps the flip-flops of every register named ``*_copy*``, since flat synthesis would merge the copies with their originals. The copies of the plan add 317 flip-flops (6,814 against 6,497) and 111 um\ :sup:`2` of cells at synthesis, and the starting utilization is 52.7%.
+
+The physical side of the plan (the Vt mix, the placement of the lanes against the register file, the clock tree) is in the Jewelry-CFM physical design document, Revision 2 timing.
 
 RTL freeze
 ----------
