@@ -369,6 +369,8 @@ RTL freeze
 
 The RTL was frozen at commit ``6ff3c31`` with LAG_ENTRIES = 20. The frozen netlist has 46,319 cells after synthesis (46,313 standard cells and the six SRAMs), and the outline derived from it is fixed at a die of 217.566 x 122.580 um and a core of 213.246 x 118.260 um, with the pin order of ``constraints/pin_order.txt``. The outline check holds the final layout to this outline, and the floorplan check holds the pins to this order. A later RTL change needs a reason from a report, a review or a failing test, and must keep the outline and the pin order.
 
+The RTL of revision 2 is frozen with the commit that brings it in. Its netlist has 46,691 cells after synthesis and a starting utilization of 52.7%, and in run ``rev2`` the placed design met 888 ps at SS with scan, clock gates, derates and uncertainty (+6.0 ps on the placement estimate with ideal clocks, +7.7 ps after the clock tree with propagated clocks), inside the 5% of the period (44 ps) that the freeze asks for.
+
 Verification
 ------------
 

@@ -40,6 +40,11 @@ read_slang -D SYNTHESIS --top $design --compat=vcs --ignore-assertions {*}$black
 setattr -unset init
 hierarchy -check -top $design
 
+# A register named *_copy* is a copy made for fan-out: it loads what another
+# register loads, and synthesis would merge the two. Its flops are kept.
+yosys proc
+setattr -set keep 1 t:\$*dff* n:*_copy* %i
+
 # generic synthesis, flat
 set adders $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -flatten -noabc -booth -top $design -run :fine -extra-map $adders

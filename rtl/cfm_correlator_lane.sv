@@ -135,21 +135,20 @@ module cfm_correlator_lane (
 
   assign initial_state = {66'd0, 32'd0, x_q, x_i};
 
+  // The filter mode of the pair is loaded with its operand, one copy in each
+  // lane, so that it reaches only this lane's subtrahend clear.
+  logic operand_bypass_copy;
+
   always_ff @(posedge operand_clk) begin
     operand_x_i <= x_i;
     operand_x_q <= x_q;
     operand_word <= frame_first ? initial_state : operand_state;
+    operand_bypass_copy <= filter_bypass;
   end
 
   // filter stage
   logic [15:0] difference_i;
   logic [15:0] difference_q;
-  logic [15:0] filter_y_i;
-  logic [15:0] filter_y_q;
-  booth_code_t filter_code_y_i;
-  booth_code_t filter_code_y_q;
-  booth_code_t filter_code_prev_i;
-  booth_code_t filter_code_prev_q;
   logic [29:0] filter_x;
   logic [65:0] filter_accumulators;
 
@@ -157,49 +156,70 @@ module cfm_correlator_lane (
   logic [14:0] previous_q;
 
   // the bypass clears x[n-1], so that y = x in every frame
-  assign previous_i = operand_word[14:0] & ~{15{filter_bypass}};
-  assign previous_q = operand_word[29:15] & ~{15{filter_bypass}};
+  assign previous_i = operand_word[14:0] & ~{15{operand_bypass_copy}};
+  assign previous_q = operand_word[29:15] & ~{15{operand_bypass_copy}};
   assign difference_i = {operand_x_i[14], operand_x_i} - {previous_i[14], previous_i};
   assign difference_q = {operand_x_q[14], operand_x_q} - {previous_q[14], previous_q};
 
+  // real = yi * pi + yq * pq, imag = yq * pi - yi * pq, power = yi * yi + yq * yq
+  booth_code_t code_a_next [3];
+  booth_code_t code_b_next [3];
+  logic [15:0] multiplicand_a_next [3];
+  logic [15:0] multiplicand_b_next [3];
+
+  assign multiplicand_a_next[REAL] = difference_i;
+  assign code_a_next[REAL] = booth_recode(operand_word[45:30]);
+  assign multiplicand_b_next[REAL] = difference_q;
+  assign code_b_next[REAL] = booth_recode(operand_word[61:46]);
+
+  assign multiplicand_a_next[IMAG] = difference_q;
+  assign code_a_next[IMAG] = booth_recode(operand_word[45:30]);
+  assign multiplicand_b_next[IMAG] = difference_i;
+  assign code_b_next[IMAG] = booth_negate(booth_recode(operand_word[61:46]));
+
+  assign multiplicand_a_next[POWER] = difference_i;
+  assign code_a_next[POWER] = booth_recode(difference_i);
+  assign multiplicand_b_next[POWER] = difference_q;
+  assign code_b_next[POWER] = booth_recode(difference_q);
+
+  // Each product has its own copy of its multiplicands and Booth codes, so
+  // that a register drives the rows of one product only.
+  logic [15:0] multiplicand_a [3];
+  logic [15:0] multiplicand_b [3];
+  booth_code_t code_a [3];
+  booth_code_t code_b [3];
+
+  for (genvar r = 0; r < 3; r++) begin : g_operands
+    logic [15:0] multiplicand_a_copy;
+    logic [15:0] multiplicand_b_copy;
+    booth_code_t code_a_copy;
+    booth_code_t code_b_copy;
+
+    always_ff @(posedge filter_clk) begin
+      multiplicand_a_copy <= multiplicand_a_next[r];
+      multiplicand_b_copy <= multiplicand_b_next[r];
+      code_a_copy <= code_a_next[r];
+      code_b_copy <= code_b_next[r];
+    end
+
+    assign multiplicand_a[r] = multiplicand_a_copy;
+    assign multiplicand_b[r] = multiplicand_b_copy;
+    assign code_a[r] = code_a_copy;
+    assign code_b[r] = code_b_copy;
+  end
+
   always_ff @(posedge filter_clk) begin
-    filter_y_i <= difference_i;
-    filter_y_q <= difference_q;
-    filter_code_y_i <= booth_recode(difference_i);
-    filter_code_y_q <= booth_recode(difference_q);
-    filter_code_prev_i <= booth_recode(operand_word[45:30]);
-    filter_code_prev_q <= booth_recode(operand_word[61:46]);
     filter_x <= {operand_x_q, operand_x_i};
     filter_accumulators <= operand_word[127:62];
   end
 
   // product stage
-  logic [15:0] multiplicand_a [3];
-  logic [15:0] multiplicand_b [3];
-  booth_code_t code_a [3];
-  booth_code_t code_b [3];
   logic [31:0] product_y;
   logic [29:0] product_x;
   logic [65:0] product_accumulators;
 
-  // real = yi * pi + yq * pq, imag = yq * pi - yi * pq, power = yi * yi + yq * yq
-  assign multiplicand_a[REAL] = filter_y_i;
-  assign code_a[REAL] = filter_code_prev_i;
-  assign multiplicand_b[REAL] = filter_y_q;
-  assign code_b[REAL] = filter_code_prev_q;
-
-  assign multiplicand_a[IMAG] = filter_y_q;
-  assign code_a[IMAG] = filter_code_prev_i;
-  assign multiplicand_b[IMAG] = filter_y_i;
-  assign code_b[IMAG] = booth_negate(filter_code_prev_q);
-
-  assign multiplicand_a[POWER] = filter_y_i;
-  assign code_a[POWER] = filter_code_y_i;
-  assign multiplicand_b[POWER] = filter_y_q;
-  assign code_b[POWER] = filter_code_y_q;
-
   always_ff @(posedge product_clk) begin
-    product_y <= {filter_y_q, filter_y_i};
+    product_y <= {multiplicand_a[IMAG], multiplicand_a[REAL]};
     product_x <= filter_x;
     product_accumulators <= filter_accumulators;
   end

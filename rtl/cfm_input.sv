@@ -55,13 +55,14 @@ module cfm_input #(
   output logic miss_read,
   output logic fill,
   output logic status_write,
-  output logic fill_bank,
-  output logic [SLOT_BITS-1:0] fill_slot,
+  output logic [7:0] status_select,
+  output logic [15:0] fill_bank,
+  output logic [SLOTS-1:0] low_writes,
   output logic [111:0] status_word,
   output logic operand_forward,
   output logic [SLOTS-1:0] operand_slots,
-  output logic result_write,
-  output logic [SLOT_BITS-1:0] result_slot,
+  output logic [SLOTS-1:0] high_writes,
+  output logic [SLOTS-1:0] high_selects,
   output logic writeback,
   output logic writeback_bank,
   output logic [7:0] writeback_word,
@@ -86,7 +87,6 @@ module cfm_input #(
   logic [63:0] entry0_q;
   logic [63:0] entry1_q;
   logic write_pointer_q;
-  logic read_pointer_q;
   logic [1:0] count_q;
   logic [1:0] count_next;
   logic [63:0] head;
@@ -130,22 +130,30 @@ module cfm_input #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer_q <= 1'b0;
-      read_pointer_q <= 1'b0;
       count_q <= 2'd0;
       buffer_ready <= 1'b0;
     end else begin
       if (accept) begin
         write_pointer_q <= ~write_pointer_q;
       end
-      if (issue) begin
-        read_pointer_q <= ~read_pointer_q;
-      end
       count_q <= count_next;
       buffer_ready <= count_next != 2'd2;
     end
   end
 
-  assign head = read_pointer_q ? entry1_q : entry0_q;
+  // The head select is made by copies of the read pointer, one for each 16
+  // bits of the head, each toggled as the pointer is.
+  for (genvar c = 0; c < 4; c++) begin : g_head_select
+    logic read_pointer_copy_q;
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        read_pointer_copy_q <= 1'b0;
+      end else if (issue) begin
+        read_pointer_copy_q <= ~read_pointer_copy_q;
+      end
+    end
+    assign head[16*c+:16] = read_pointer_copy_q ? entry1_q[16*c+:16] : entry0_q[16*c+:16];
+  end
   assign head_valid = count_q != 2'd0;
   assign head_kind = head[63:62];
   assign head_sample = head_kind == KIND_SAMPLE;
@@ -400,7 +408,6 @@ module cfm_input #(
   logic [SLOTS-1:0] edge2_operand_slots_q;
 
   logic edge3_lag_q;
-  logic edge3_bypass_q;
   logic edge3_final_frame_q;
   logic [8:0] edge3_pair_q;
   logic [SLOT_BITS-1:0] edge3_slot_q;
@@ -452,6 +459,63 @@ module cfm_input #(
     end
   end
 
+  // Copies of the bank bit and the status flag of edge 1, one for each group
+  // of the compound and lag read-data selects, so that no select register
+  // drives more than one group. Each copy loads what its original loads.
+  logic [1:0] partial_bank;
+
+  for (genvar c = 0; c < 2; c++) begin : g_partial_bank
+    logic edge1_bank_copy_q;
+    always_ff @(posedge clk) begin
+      edge1_bank_copy_q <= pair_q[0];
+    end
+    assign partial_bank[c] = edge1_bank_copy_q;
+  end
+
+  for (genvar c = 0; c < 16; c++) begin : g_fill_bank
+    logic edge1_bank_copy_q;
+    always_ff @(posedge clk) begin
+      edge1_bank_copy_q <= pair_q[0];
+    end
+    assign fill_bank[c] = edge1_bank_copy_q;
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_status_select
+    logic edge1_status_copy_q;
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        edge1_status_copy_q <= 1'b0;
+      end else begin
+        edge1_status_copy_q <= status_issue;
+      end
+    end
+    assign status_select[c] = edge1_status_copy_q;
+  end
+
+  // The slot writes of edges 2 and 7, decoded one edge early so that each
+  // slot's clock-gate enable starts at a flip-flop: a fill or status word
+  // into the allocated slot, and a lane result into the slot of edge 6. The
+  // clock gates and the data select of the result write have a copy each.
+  logic [SLOTS-1:0] edge1_low_write_q;
+  logic [SLOTS-1:0] edge6_high_write_copy_q;
+  logic [SLOTS-1:0] edge6_high_select_copy_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      edge1_low_write_q <= '0;
+      edge6_high_write_copy_q <= '0;
+      edge6_high_select_copy_q <= '0;
+    end else begin
+      edge1_low_write_q <= (miss_read | status_issue) ? allocate_onehot : '0;
+      edge6_high_write_copy_q <= edge5_lag_q ? SLOTS'(1) << edge5_slot_q : '0;
+      edge6_high_select_copy_q <= edge5_lag_q ? SLOTS'(1) << edge5_slot_q : '0;
+    end
+  end
+
+  assign low_writes = edge1_low_write_q;
+  assign high_writes = edge6_high_write_copy_q;
+  assign high_selects = edge6_high_select_copy_q;
+
   // the operand forward is decided one edge ahead, against the pair whose result lands at edge 3
   always_ff @(posedge clk) begin
     edge1_hit_q <= lookup & hit;
@@ -472,7 +536,6 @@ module cfm_input #(
     edge2_operand_slots_q <= edge1_operand_slots_q;
 
     edge3_final_frame_q <= edge2_final_frame_q;
-    edge3_bypass_q <= edge2_bypass_q;
     edge3_pair_q <= edge2_pair_q;
     edge3_slot_q <= edge2_slot_q;
 
@@ -495,30 +558,27 @@ module cfm_input #(
   // edge 2: partial sum, fill or status word
   assign sum_load = edge1_sample_q;
   assign use_partial = edge1_use_partial_q;
-  assign partial0 = edge1_pair_q[0] ? compound1_read_data[29:0] : compound0_read_data[29:0];
-  assign partial1 = edge1_pair_q[0] ? compound1_read_data[59:30] : compound0_read_data[59:30];
+  assign partial0 = partial_bank[0] ? compound1_read_data[29:0] : compound0_read_data[29:0];
+  assign partial1 = partial_bank[1] ? compound1_read_data[59:30] : compound0_read_data[59:30];
   assign fill = edge1_fill_q;
   assign status_write = edge1_status_q;
-  assign fill_bank = edge1_pair_q[0];
-  assign fill_slot = edge1_slot_q;
 
   // edge 3: compound write, operand
   assign compound_write[0] = edge2_sample_q & ~edge2_lag_q & ~edge2_pair_q[0];
   assign compound_write[1] = edge2_sample_q & ~edge2_lag_q & edge2_pair_q[0];
   assign compound_write_word = edge2_pair_q[8:1];
   assign operand_load = edge2_lag_q;
+  // each lane loads the filter mode with its operand
+  assign filter_bypass = edge2_bypass_q;
   assign frame_first = edge2_frame_first_q;
   assign operand_forward = edge2_forward_q;
   assign operand_slots = edge2_operand_slots_q;
 
   // edges 4 to 7: correlator stages and result
   assign filter_load = edge3_lag_q;
-  assign filter_bypass = edge3_bypass_q;
   assign product_load = edge4_lag_q;
   assign round_load = edge5_lag_q;
   assign result_load = edge6_lag_q;
-  assign result_write = edge6_lag_q;
-  assign result_slot = edge6_slot_q;
 
   // edge 8: write-back
   assign writeback = edge7_writeback_q;

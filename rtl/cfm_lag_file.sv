@@ -23,8 +23,9 @@ module cfm_lag_file #(
   // fill and status word (W0, W1)
   input  logic fill,
   input  logic status_write,
-  input  logic fill_bank,
-  input  logic [SLOT_BITS-1:0] fill_slot,
+  input  logic [7:0] status_select,
+  input  logic [15:0] fill_bank,
+  input  logic [SLOTS-1:0] low_writes,
   input  logic [111:0] status_word,
 
   // lane operands (R0, R1)
@@ -34,8 +35,8 @@ module cfm_lag_file #(
   output logic [127:0] operand1,
 
   // lane results (W2, W3)
-  input  logic result_write,
-  input  logic [SLOT_BITS-1:0] result_slot,
+  input  logic [SLOTS-1:0] high_writes,
+  input  logic [SLOTS-1:0] high_selects,
   input  logic [127:0] result_next0,
   input  logic [127:0] result_next1,
 
@@ -161,8 +162,10 @@ module cfm_lag_file #(
   // slot flags
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      low_write[s] = (fill | status_write) & (fill_slot == SLOT_BITS'(s));
-      high_write[s] = result_write & (result_slot == SLOT_BITS'(s));
+      // (fill | status_write) & (fill_slot == s), decoded at edge 1
+      low_write[s] = low_writes[s];
+      // result_write & (result_slot == s), decoded at edge 6
+      high_write[s] = high_writes[s];
       data_present[s] = (status_write & low_write[s]) | high_write[s];
       released[s] = (output_release & output_slots[s])
                   | (writeback_direct & (writeback_slot == SLOT_BITS'(s)))
@@ -207,8 +210,16 @@ module cfm_lag_file #(
   end
 
   // slot entries, written through one gate per slot
-  assign low_data0 = status_write ? {16'd0, status_word} : (fill_bank ? bank1_read_data0 : bank0_read_data0);
-  assign low_data1 = fill_bank ? bank1_read_data1 : bank0_read_data1;
+  // each group of 16 bits has its own copy of the bank bit and status flag
+  logic [127:0] status_data;
+
+  assign status_data = {16'd0, status_word};
+
+  for (genvar g = 0; g < 8; g++) begin : g_low_data
+    assign low_data0[16*g+:16] = status_select[g] ? status_data[16*g+:16]
+                               : (fill_bank[g] ? bank1_read_data0[16*g+:16] : bank0_read_data0[16*g+:16]);
+    assign low_data1[16*g+:16] = fill_bank[8+g] ? bank1_read_data1[16*g+:16] : bank0_read_data1[16*g+:16];
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : slot
     logic slot_clk;
@@ -223,7 +234,7 @@ module cfm_lag_file #(
     );
 
     always_ff @(posedge slot_clk) begin
-      if (high_write[s]) begin
+      if (high_selects[s]) begin
         entry0_q <= result_next0;
         entry1_q <= result_next1;
       end else begin

@@ -20,9 +20,8 @@ module cfm_output_packer #(
   input  logic [8:0] head_pair,
   input  logic head_last,
 
-  // lane results being written (W2, W3)
-  input  logic result_write,
-  input  logic [SLOT_BITS-1:0] result_slot,
+  // lane results being written (W2, W3), one-hot by slot
+  input  logic [SLOTS-1:0] result_slots,
   input  logic [65:0] result_sums0,
   input  logic [65:0] result_sums1,
 
@@ -79,7 +78,7 @@ module cfm_output_packer #(
   logic [143:0] forward_beat;
   logic [143:0] beat;
 
-  assign forward = result_write & head_slots[result_slot];
+  assign forward = |(result_slots & head_slots);
   assign take = head_present & ~second_valid_q & (head_ready | forward);
   assign head_release = take;
 

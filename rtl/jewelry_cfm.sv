@@ -74,13 +74,14 @@ module jewelry_cfm #(
   logic miss_read;
   logic fill;
   logic status_write;
-  logic fill_bank;
-  logic [SLOT_BITS-1:0] fill_slot;
+  logic [7:0] status_select;
+  logic [15:0] fill_bank;
+  logic [SLOTS-1:0] low_writes;
   logic [111:0] status_word;
   logic operand_forward;
   logic [SLOTS-1:0] operand_slots;
-  logic result_write;
-  logic [SLOT_BITS-1:0] result_slot;
+  logic [SLOTS-1:0] high_writes;
+  logic [SLOTS-1:0] high_selects;
   logic writeback;
   logic writeback_bank;
   logic [7:0] writeback_word;
@@ -133,13 +134,14 @@ module jewelry_cfm #(
     .miss_read(miss_read),
     .fill(fill),
     .status_write(status_write),
+    .status_select(status_select),
     .fill_bank(fill_bank),
-    .fill_slot(fill_slot),
+    .low_writes(low_writes),
     .status_word(status_word),
     .operand_forward(operand_forward),
     .operand_slots(operand_slots),
-    .result_write(result_write),
-    .result_slot(result_slot),
+    .high_writes(high_writes),
+    .high_selects(high_selects),
     .writeback(writeback),
     .writeback_bank(writeback_bank),
     .writeback_word(writeback_word),
@@ -294,15 +296,16 @@ module jewelry_cfm #(
     .miss_read(miss_read),
     .fill(fill),
     .status_write(status_write),
+    .status_select(status_select),
     .fill_bank(fill_bank),
-    .fill_slot(fill_slot),
+    .low_writes(low_writes),
     .status_word(status_word),
     .operand_forward(operand_forward),
     .operand_slots(operand_slots),
     .operand0(operand0),
     .operand1(operand1),
-    .result_write(result_write),
-    .result_slot(result_slot),
+    .high_writes(high_writes),
+    .high_selects(high_selects),
     .result_next0(result_next0),
     .result_next1(result_next1),
     .writeback(writeback),
@@ -399,8 +402,7 @@ module jewelry_cfm #(
     .head_kind(head_kind),
     .head_pair(head_pair),
     .head_last(head_last),
-    .result_write(result_write),
-    .result_slot(result_slot),
+    .result_slots(high_writes),
     .result_sums0(result_next0[127:62]),
     .result_sums1(result_next1[127:62]),
     .out_valid(out_valid),
