@@ -38,6 +38,19 @@ global_connect
 estimate_parasitics -global_routing
 report_corners groute_repaired
 
+# Legalizing the first pass's hold buffers moves their neighbours: in run
+# rev2 it left register-file scan hops up to 10 ps short of hold at FF. A
+# second hold pass mends what the legalization undid.
+if {[sta::worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin $route_hold_margin -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair2.rpt
+  global_connect
+  estimate_parasitics -global_routing
+  report_corners groute_repaired2
+}
+
 # detailed routing is only worth its hour with timing close to met
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
