@@ -20,7 +20,8 @@ PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP) $(SDC) flow/place.tcl flow
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/cts.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SETUP) $(SDC) flow/corners.tcl flow/route.tcl
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/eco.tcl
-FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
+CLOCK_FIX_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/clock_fix.tcl
+FINAL_INPUTS := $(BUILD_DIR)/5_clock.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(SETUP) $(SDC) flow/corners.tcl flow/views.tcl
 
 # stream-out: the cells' own layouts under the routed DEF, the SRAMs left as
@@ -113,7 +114,14 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.inputs
 	$(call run,eco_4,env ECO_ROUND=4 $(OPENROAD) -no_init -exit flow/eco.tcl)
 	cp $(BUILD_DIR)/5_eco_4.odb $@
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_eco.odb FORCE
+# the clock misses that the rounds leave: a late gated branch and a slow leaf
+$(BUILD_DIR)/clock_fix.inputs: $(BUILD_DIR)/5_eco.odb FORCE
+	$(call inputs_hash,$(CLOCK_FIX_INPUTS))
+
+$(BUILD_DIR)/5_clock.odb: $(BUILD_DIR)/clock_fix.inputs
+	$(call run,clock_fix,$(OPENROAD) -no_init -exit flow/clock_fix.tcl)
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_clock.odb FORCE
 	$(call inputs_hash,$(FINAL_INPUTS))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.inputs

@@ -83,7 +83,8 @@ foreach inst [$block getInsts] {
 #   a driver of its own, a copy of the buffer above it on that buffer's
 #   input net, so that the loaded net between them is relieved. Where the
 #   buffer above is driven by a clock gate, whose output should keep one
-#   load, the parent is taken out instead and its loads move to its input.
+#   load, the parent is taken out instead and its loads move to its input,
+#   if it has at most clock_trim_gate_loads of them.
 # - A leaf more than clock_trim_early ahead of the mean gets a buffer ahead
 #   of its leaf buffer.
 # All decisions are taken on the tree as routed, before any change. In run
@@ -92,9 +93,10 @@ foreach inst [$block getInsts] {
 set clock_trim_late 20
 set clock_trim_early 16
 set clock_trim_delay BUFx4_ASAP7_75t_L
+set clock_trim_gate_loads 4
 
 proc clock_trim {} {
-  global block clock_trim_late clock_trim_early clock_trim_delay
+  global block clock_trim_late clock_trim_early clock_trim_delay clock_trim_gate_loads
   set leaves [dict create]
   set all {}
   foreach pin [all_registers -clock_pins] {
@@ -138,6 +140,12 @@ proc clock_trim {} {
       $copy setPlacementStatus PLACED
       incr index
       puts "clock trim: [$parent getName] fed by a copy of [$upper getName] (late leaves: $late)"
+    } elseif {[llength [[[$parent findITerm Y] getNet] getITerms]] - 1 > $clock_trim_gate_loads} {
+      # In run rev2 the root buffer of lane 1's result branch was taken out,
+      # which hung all its loads on the clock gate's ICGx1, and hold into
+      # lane 1's result register broke by up to 209 ps. A branch with more
+      # loads is left as it is.
+      puts "clock trim: [$parent getName] kept, its gate would drive [expr {[llength [[[$parent findITerm Y] getNet] getITerms]] - 1}] loads (late leaves: $late)"
     } else {
       set output [[$parent findITerm Y] getNet]
       foreach iterm [$output getITerms] {

@@ -1,0 +1,139 @@
+Run rev2: revision 2 at 888 ps
+==============================
+
+Run ``rev2`` is the first build of revision 2: every stage from synthesis at 888 ps (``func_period`` in ``flow/settings.tcl``), at the flow's fixed eight threads, followed by the sign-off command in both configurations on the one database. Two shorter runs decided its RTL before it started, and its routing stage ran twice.
+
+Before the RTL: base888 and the one-hot trial
+---------------------------------------------
+
+Run ``base888`` built the release 1.1 RTL unchanged (commit ``e3d984b``) through the clock tree at 888 ps, in a build folder of its own. It shows what the flow alone makes of the 888 ps grade, against the 941 ps sizing that ``grade888`` timed::
+
+    ss  setup worst slack     4.0 ps, total negative slack       0.0 ps
+    ss  hold  worst slack     1.9 ps, total negative slack       0.0 ps
+    ff  setup worst slack   141.2 ps, total negative slack       0.0 ps
+    ff  hold  worst slack    -3.1 ps, total negative slack      -4.2 ps
+
+Its five worst setup paths after the tree were the packer's output select (``head_slots`` to ``out_data[36]``, +4.0 ps), ``out_ready`` into the packer's head clock gate (+6.8 ps), the reset into ``in_ready`` (+9.2 ps), the held write-back clock gate (+10.0 ps) and the result write into slot 0's clock gate (+17.8 ps). The product stage, the worst of ``grade888``, was not among them: at 888 ps the flow sizes it. The plan's changes were then aimed at the groups that base888 still showed near zero and at the fan-out trees that ``grade888`` showed, within the area window.
+
+A one-hot form of the Booth digit (run ``r2a``: four row selects registered at the filter stage in place of sign, once and twice) removes the XOR from each row bit of the product stage. It added 5,288 cells and 357 um\ :sup:`2` at synthesis (51,489 cells, 13,103.2 um\ :sup:`2` with the SRAMs, against 46,201 and 12,746.7 for base888), and the floorplan reported a starting utilization of 53.3%, outside the floorplan check's window of 52% plus or minus one point. That synthesis predates the keep attribute below, so its copies were merged too, and with them kept it would be larger still. It was dropped.
+
+The first synthesis of the plan kept only 969 flip-flops in lane 0 against 960 in base888: flat synthesis had merged the copies with their originals, since they load the same data. Registers named ``*_copy*`` now keep their flip-flops (``setattr -set keep`` after ``proc`` in ``flow/synth.tcl``). The copies in an unpacked array, written in one loop, were not separate cells at that point, so each product's copies are declared in a generate block of their own. An original left without the attribute is merged into one of its copies, which is harmless, except for the result-write decode, whose two registers are both named as copies so that the clock gates and the data select keep separate drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells after synthesis
+     - Flip-flops
+     - Area with SRAMs (um\ :sup:`2`)
+     - Starting utilization
+   * - base888 (release 1.1 RTL)
+     - 46,201
+     - 6,497
+     - 12,746.7
+     - 52.0%
+   * - r2a (one-hot Booth digits)
+     - 51,489
+     - 6,625
+     - 13,103.2
+     - 53.3%
+   * - rev2
+     - 46,691
+     - 6,814
+     - 12,858.2
+     - 52.7%
+
+Placement and clock tree
+------------------------
+
+The placed design met 888 ps on the placement estimate (+6.0 ps, ``rst_n`` to the north pins), with 16.0% SLVT cells among 45,790 standard cells. After the tree, with propagated clocks, scan, clock gates, derates and uncertainty::
+
+    ss  setup worst slack     7.7 ps, total negative slack       0.0 ps
+    ss  hold  worst slack    10.2 ps, total negative slack       0.0 ps
+    ff  setup worst slack   125.9 ps, total negative slack       0.0 ps
+    ff  hold  worst slack    -6.4 ps, total negative slack     -19.2 ps
+
+The five worst setup paths were port paths (``rst_n`` to ``out_valid`` +7.7 ps, ``out_ready`` into the head clock gate +12.3 ps, ``rst_n`` to ``in_ready`` +14.5 ps) and a read-pointer copy into the compound bank's chip enable (+15.2 and +16.0 ps). The packer's output select and the slot clock gates had left the list. The tree stage inserted 6,072 hold buffers, against 6,718 in base888. This met the freeze condition of the specification, and the RTL of revision 2 was frozen.
+
+Global route
+------------
+
+Global routing ended with no overflow (M2 at 37.2%, M3 at 30.7% of the adjusted capacity). The repair on the global-route parasitics took setup from -27.4 to -10.5 ps and inserted 2,038 hold buffers, but legalizing them moved their neighbours, and the routing stage stopped at its guard::
+
+    Error: route.tcl, 46 global route leaves -10.5 ps of setup and -9.9 ps of hold slack
+
+The hold misses were scan hops between register-file entries at FF (``u_lag_file.entry1[567]`` to ``entry1[311]``, -9.9 ps). The routing stage now repeats the hold repair once when the legalization leaves a miss. The second routing run gave::
+
+    ss  setup worst slack   -10.5 ps, total negative slack     -81.6 ps
+    ss  hold  worst slack    20.3 ps, total negative slack       0.0 ps
+    ff  setup worst slack   118.4 ps, total negative slack       0.0 ps
+    ff  hold  worst slack     9.1 ps, total negative slack       0.0 ps
+
+The worst setup path runs from a read-pointer copy of the input buffer into ``status_word[8]``: the head select, the beat decode and a buffer of fan-out 64 (94 fF). Its launch clock arrives at 320.7 ps and its capture clock at 273.2 ps, so 47.5 ps of the miss is skew between the input buffer's branch and the status word's. Detailed routing started from this state.
+
+Detailed routing and the post-route rounds
+------------------------------------------
+
+Detailed routing took 52 minutes (22.0 GB peak) and ended with 0 violations after 11,010 in its first pass. On its own extraction the routed design read::
+
+    ss  setup worst slack   -15.7 ps, total negative slack    -218.3 ps
+    ss  hold  worst slack     3.5 ps, total negative slack       0.0 ps
+    ff  hold  worst slack     3.7 ps, total negative slack       0.0 ps
+
+The worst paths were still the read-pointer copies into ``status_word``. The first post-route round trims the clock tree before it repairs. In its first run it took out the root buffer of lane 1's result branch, whose input is the result clock gate, so that the ICGx1 of the gate drove all of that buffer's loads; hold into ``result1`` then read -209 ps and the repair stopped at -94.3 ps with 132 buffers (``RSZ-0064``). The round was stopped, and the trim now keeps a gated branch's root buffer when the gate would drive more than four loads (``clock_trim_gate_loads``; this one had 25). The second run of the round trimmed the other 12 late parents and the one early leaf, found no setup miss on the estimate, inserted 155 hold buffers and routed 710 nets again. The rounds on the extracted wires then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at SS
+     - Hold at FF
+     - Nets routed again
+     - Time
+   * - input (routed)
+     - -15.7 ps
+     - +3.7 ps
+     -
+     -
+   * - 1 (trim, repair)
+     - -2.5 ps
+     - -1.7 ps
+     - 710
+     - 36 min
+   * - 2
+     - +13.9 ps
+     - -0.4 ps
+     - 332
+     - 37 min
+   * - 3
+     - +13.8 ps
+     - +2.1 ps
+     - 332
+     - 30 min
+   * - 4
+     - nothing to repair
+     -
+     - 0
+     - 1 min
+
+Each round routes the touched nets with a detailed-routing pass over the whole die, about half an hour and 22 GB here, so the rounds took 1.7 hours of the 3.1-hour build. After round 3 the worst setup path at SS still runs from a read-pointer copy into ``status_word[27]`` (+13.8 ps), followed by the packer's output select (``head_slots[6]`` to ``out_data[40]``, +16.5 ps).
+
+A further RTL change, tried and not taken
+-----------------------------------------
+
+Registers 0 and 1 (the weights) accept every value, so their write needs neither the range test nor ``register_known``. A trial netlist (run ``att2``) wrote ``weights0_next`` and ``weights1_next`` from ``config_write``, the register number and ``tile_open`` alone, which takes the 32-bit range comparisons off the path into ``status_word``. At global route, after repair, it read +6.0 ps of setup against -10.5 ps for ``rev2``. It was stopped in detailed routing when ``rev2`` closed after the post-route rounds, and it is not in the RTL; it is the first change for more margin in this group.
+
+Clock misses after the rounds
+-----------------------------
+
+The sign-off command with ``--record`` in both configurations (``build/signoff/record-1125`` and ``record-941``) passed slack at every corner and mode, but failed ``clocks``::
+
+    FAIL  clocks       8 of 10 items passed, 357 s
+            fail slew/func/TT: 73.171 ps (at most 60), u_input.g_fill_bank[11].edge1_bank_copy_q$_DFF_P_/CLK; 3 of 6814 pins over
+
+and the own clock check failed at SS::
+
+    FAIL clock/ss/insertion min 262.3, max 323.6, mean 280.3 ps, limit 300 ps
+    FAIL clock/ss/skew 61.3 ps, limit 40 ps
+
+The latest flip-flops are lane 1's result register (318 to 324 ps), the branch whose root buffer the trim kept. The slow pins are three of the sixteen fill-bank copies on one leaf net, placed near their data selects and so far apart. A clock-fix stage (``flow/clock_fix.tcl``, between the post-route rounds and the final stage) takes both kinds: a gated branch more than 20 ps late takes its gate's clock one level higher up, and a leaf net with a clock pin over 55 ps at SS is split as in the clock-tree stage. On ``rev2`` it raised lane 1's result gate above ``delaybuf_1_clk`` (branch 31.5 ps late, a 27.9 ps step) and split five leaf nets.
