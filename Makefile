@@ -21,7 +21,8 @@ CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SETUP) $(SDC) flow/corners.tcl flow/clo
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SETUP) $(SDC) flow/corners.tcl flow/route.tcl
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/eco.tcl
 CLOCK_FIX_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/clock_fix.tcl
-FINAL_INPUTS := $(BUILD_DIR)/5_clock.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
+HOLD_SWAP_INPUTS := $(BUILD_DIR)/5_clock.odb $(SETUP) $(SDC) flow/corners.tcl flow/hold_swap.tcl
+FINAL_INPUTS := $(BUILD_DIR)/5_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(SETUP) $(SDC) flow/corners.tcl flow/views.tcl
 
 # stream-out: the cells' own layouts under the routed DEF, the SRAMs left as
@@ -121,7 +122,14 @@ $(BUILD_DIR)/clock_fix.inputs: $(BUILD_DIR)/5_eco.odb FORCE
 $(BUILD_DIR)/5_clock.odb: $(BUILD_DIR)/clock_fix.inputs
 	$(call run,clock_fix,$(OPENROAD) -no_init -exit flow/clock_fix.tcl)
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_clock.odb FORCE
+# the last hold misses, by a slower flavour of a cell on the path
+$(BUILD_DIR)/hold_swap.inputs: $(BUILD_DIR)/5_clock.odb FORCE
+	$(call inputs_hash,$(HOLD_SWAP_INPUTS))
+
+$(BUILD_DIR)/5_swap.odb: $(BUILD_DIR)/hold_swap.inputs
+	$(call run,hold_swap,$(OPENROAD) -no_init -exit flow/hold_swap.tcl)
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_swap.odb FORCE
 	$(call inputs_hash,$(FINAL_INPUTS))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.inputs

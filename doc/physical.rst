@@ -155,7 +155,7 @@ After the tree the constraints are read again with ``clock_tree_built`` set to 1
 Routing
 -------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity taken off M2 (50%), M3 (30%), M4 and M5 (20%) and M6 and M7 (10%). The lag-bank channels hold the register-file halves, the hold buffers and the SRAM pin escapes, so M2 and M3 there set the limit. Global routing must end with no overflow. Timing is then repaired against the global-route parasitics, hold with 10 ps of margin (input ports 20 ps), and the moved nets are routed again, and the stage stops before detailed routing if more than 25 ps of setup or 5 ps of hold slack is missing. ASAP7's technology LEF has no antenna rules, so no antenna repair is made. Detailed routing uses M2 to M7, with M1 for pin access only. M8 and M9 carry only the supplies.
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity taken off M2 (50%), M3 (30%), M4 and M5 (20%) and M6 and M7 (10%). The lag-bank channels hold the register-file halves, the hold buffers and the SRAM pin escapes, so M2 and M3 there set the limit. Global routing must end with no overflow. Timing is then repaired against the global-route parasitics, hold with 10 ps of margin (input ports 20 ps), and the moved nets are routed again. If legalizing the hold buffers leaves a hold miss, hold is repaired once more and the moved nets are routed again, and the stage stops before detailed routing if more than 25 ps of setup or 5 ps of hold slack is missing. ASAP7's technology LEF has no antenna rules, so no antenna repair is made. Detailed routing uses M2 to M7, with M1 for pin access only. M8 and M9 carry only the supplies.
 
 Repair on the routed wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,6 +165,13 @@ The clock arrivals after routing differ from the global-route estimate by a few 
 The first round trims the clock tree before it repairs. The leaf balancing of the tree stage works on placement estimates, which read the routed arrivals about 24 ps late on average with a spread of 2.6 ps, but miss the tails: long, loaded clock nets in the lag-bank channels and one early leaf. The trim measures each leaf's mean arrival over its flip-flops at SS on the extracted wires, without derates. The parent buffer of a leaf more than 20 ps behind the mean over all flip-flops gets a driver of its own, a copy of the buffer above it placed beside that buffer, which relieves the loaded net between them. Where the buffer above hangs on a clock gate, whose output keeps one load, the parent is taken out and its loads move to its input net. A leaf more than 16 ps ahead of the mean gets a ``BUFx4`` ahead of its leaf buffer. Every decision is taken on the tree as routed before any change, and the constraints are read again afterwards, so that the port budgets follow the trimmed tree. The clock nets that the trim changes are routed again with the rest.
 
 Rounds are needed because the repair works on estimates for the nets that it touches: a net whose trial change is undone keeps a global-route estimate. In run ``full3`` (one round) a flop output that feeds an SRAM data input read 17 fF in place of the extracted 11 fF, so the repair passed a path that the routed wires left 3.5 ps short of hold. The parasitics are read from a SPEF rather than extracted in the same session before routing, because extraction rewrites the wires in the database and the router then reports violations all over the die. Neither the kit's Liberty nor the constraints set a fanout limit, so fanout is not counted (OpenSTA's fanout count crashes without a limit).
+
+Clock fix
+~~~~~~~~~
+
+The trim of the first round keeps a gated branch's root buffer when taking it out would hang more than four loads on the clock gate, because the gate's ICGx1 then drives them too slowly (in run ``rev2`` lane 1's result branch went 200 ps late that way and broke hold). Such a branch can stay late as a whole, and a leaf net of copies that sit near their own loads can have slow far pins. A clock-fix stage after the rounds (``flow/clock_fix.tcl``) measures the arrivals and clock-pin slews at SS on the extracted wires, without derates, as the clock check takes them. A gated branch more than 20 ps behind the mean takes its gate's clock from the input of the buffer that drives the gate, one level higher up, unless that buffer's delay is more than twice the lateness. A leaf net with a clock pin slower than 55 ps is split in two along its longer side, as in the clock-tree stage. The stage then repairs setup and hold as a round does, routes the touched nets again and writes ``5_clock.odb``, which the hold-swap stage reads.
+
+A hold miss that is left after the clock fix is mended without routing (``flow/hold_swap.tcl``): for each failing path, nearest the endpoint first, a cell takes the next slower threshold flavour (SLVT to LVT, LVT to RVT), which keeps its footprint and wires, and the swap is undone if it costs setup or gains no hold. The stage writes ``5_swap.odb``, which the final stage reads.
 
 Fill and stream-out
 -------------------
@@ -267,7 +274,7 @@ Each stage writes its database into ``build/jewelry_cfm/``. A stage runs again w
      - Result
    * - ``make synth``
      - ``flow/synth.tcl`` (Yosys)
-     - ``1_synth.v``: flat, register names kept, flops without ``DFFHQx4``, LVT, RVT and SLVT at the slow corner, no adder cell map, ABC mapped for delay against 941 ps
+     - ``1_synth.v``: flat, register names kept, flops without ``DFFHQx4``, LVT, RVT and SLVT at the slow corner, no adder cell map, ABC mapped for delay against ``func_period`` (888 ps), flip-flops of registers named ``*_copy*`` kept
    * - ``make floorplan``
      - ``flow/floorplan.tcl``, with ``macros.tcl``, ``pins.tcl``, ``scan_replace.tcl`` and ``pdn.tcl``
      - ``2_floorplan.odb``: core, macros, halos, pins, taps and grid
@@ -283,12 +290,18 @@ Each stage writes its database into ``build/jewelry_cfm/``. A stage runs again w
    * - ``make eco``
      - ``flow/eco.tcl``
      - ``5_eco_1.odb`` to ``5_eco_4.odb``, each with its SPEF, and ``5_eco.odb``: slew, capacitance, setup and hold repaired on the routed wires in up to four rounds (the first also trims the clock tree), the touched nets routed again
+   * - (with ``make finish``)
+     - ``flow/clock_fix.tcl``
+     - ``5_clock.odb`` and its SPEF: a late gated branch raised one level, slow leaf nets split, setup and hold repaired, the touched nets routed again
+   * - (with ``make finish``)
+     - ``flow/hold_swap.tcl``
+     - ``5_swap.odb``: the last hold misses mended by a slower flavour of a cell on the path
    * - ``make finish``
      - ``flow/final.tcl``, then KLayout
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef`` and ``6_final.gds``: fill, extraction and timing at SS and FF
    * - ``make views``
      - ``flow/views.tcl``
-     - ``views/``: LEF abstract, Liberty at SS and FF, netlist, SPEF, GDS and the SDC of each mode
+     - ``views/``: LEF abstract, Liberty at SS and FF (written at 888 ps), netlist, SPEF, GDS and the SDC of each mode, with the functional mode at 888 ps and at 941 ps
    * - ``make picture``
      - ``flow/picture.tcl``
      - ``reports/layout.png``, the final layout without the supply nets

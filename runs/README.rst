@@ -230,4 +230,48 @@ Each row is one run of the flow. Slack figures are at the slow corner (SS, 0.63 
      - 54,699 and 54,840
      - 7,269 and 7,283
 
-The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) ``full2.rst`` (the second whole sign-off, the first from a clean clone), ``full3.rst`` (the balanced clock tree and the post-route stage) ``full5.rst`` (post-route rounds with electrical repair and clock trim, the first ``SIGNOFF PASS``, and its clean rebuild ``full6``) ``full7.rst`` (the release run of 1.0, with the frozen outline and the shared clock-edit code) ``record11.rst`` (the SRAM power counted once) ``bypass.rst`` (the filter bypass ECO of release 1.1, runs ``bypass1`` to ``bypass4``) ``clean1.rst`` (1.0 and the ECO built and signed off in one run from a clean checkout) and ``clean2.rst`` (the same on a newly laid machine, with the view check's netlist and SPEF faults). ``full4`` ran the post-route rounds without the clock trim and was stopped in its first detailed routing, once the trim was ready, so that one run would carry both. ``place2`` only gated the scan outputs, and ``full1`` was built on it.
+   * - ``grade888``
+     - ``f708ab8``, on the ``bypass4`` database
+     - report only: release 1.1 timed at 888 ps by sign-off's timing group
+     - -47.9 (SS, extracted)
+     - -5,866
+     - +3.9 (FF)
+     - not run
+     - not run
+     - 54,840
+     - 7,283
+
+   * - ``base888``
+     - ``e3d984b`` (release 1.1 RTL), flow at 888 ps
+     - clock tree
+     - +4.0
+     - 0
+     - +1.9 (SS), -3.1 (FF)
+     - not run
+     - not run
+     - 46,201 (synthesis)
+     - 5,724 (synthesis)
+
+   * - ``r2a``
+     - one-hot Booth digits (not committed)
+     - floorplan: starting utilization 53.3%, outside the window
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 51,489 (synthesis)
+     - 6,081 (synthesis)
+
+   * - ``att2``
+     - ``237b0fc`` with the weights' write taken off the range test (not committed)
+     - global route, stopped in detailed routing
+     - +6.0 (global route, repaired)
+     - 0
+     - +15.6 (SS), +9.7 (FF)
+     - 0
+     - not run
+     - not counted
+     - not counted
+
+The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) ``full2.rst`` (the second whole sign-off, the first from a clean clone), ``full3.rst`` (the balanced clock tree and the post-route stage) ``full5.rst`` (post-route rounds with electrical repair and clock trim, the first ``SIGNOFF PASS``, and its clean rebuild ``full6``) ``full7.rst`` (the release run of 1.0, with the frozen outline and the shared clock-edit code) ``record11.rst`` (the SRAM power counted once) ``bypass.rst`` (the filter bypass ECO of release 1.1, runs ``bypass1`` to ``bypass4``) ``clean1.rst`` (1.0 and the ECO built and signed off in one run from a clean checkout) ``clean2.rst`` (the same on a newly laid machine, with the view check's netlist and SPEF faults), ``grade888.rst`` (release 1.1 timed at 888 ps) and ``rev2.rst`` (revision 2: ``base888``, ``r2a``, ``att2`` and the build and sign-off of ``rev2``). ``full4`` ran the post-route rounds without the clock trim and was stopped in its first detailed routing, once the trim was ready, so that one run would carry both. ``place2`` only gated the scan outputs, and ``full1`` was built on it.

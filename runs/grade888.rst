@@ -19,6 +19,28 @@ Verdict of the timing group::
             pass slew/func/FF: 0 pins over; worst place5032/A 0.2772 ns (at most 0.32)
             pass capacitance/func/FF: 0 pins over; worst _68577_/Y 18.84 fF (at most 23.04)
 
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.1 database
+     - At 941 ps (``bypass4`` sign-off)
+     - At 888 ps (``grade888``)
+   * - setup at SS
+     - +5.1 ps, no endpoint below zero
+     - -47.9 ps, 482 endpoints below zero, -5,866 ps in all
+   * - port setup at SS
+     - met
+     - -14.9 ps (``rst_n`` to ``in_ready``), 2 ports below zero
+   * - hold at FF
+     - +3.9 ps
+     - +3.9 ps
+   * - electrical at FF
+     - no pin over a limit
+     - no pin over a limit, worst slew 0.2772 ns against 0.32 ns
+
 Setup at SS, every group below zero
 -----------------------------------
 
