@@ -42,9 +42,15 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# arrivals and slews at SS without derates, as the clock check takes them
+# the router tracks every net changed from here on
+global_route -start_incremental
+
+# arrivals and slews at SS without derates, as the clock check takes them;
+# every decision is taken on the tree as routed, before any change
 unset_timing_derate
 set gate_arrivals [dict create]
+set leaf_arrivals [dict create]
+set leaf_gates [dict create]
 set slow_nets [dict create]
 set all {}
 foreach pin [all_registers -clock_pins] {
@@ -53,6 +59,7 @@ foreach pin [all_registers -clock_pins] {
   lappend all $arrival
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {[get_property $pin slew_max] > $fix_leaf_slew} { dict set slow_nets $net 1 }
+  dict lappend leaf_arrivals $net $arrival
 
   # the clock gate above the pin, if any
   set driver [buffer_driver $net]
@@ -61,6 +68,7 @@ foreach pin [all_registers -clock_pins] {
     set upper [$upper_net getFirstOutput]
     if {$upper ne "NULL" && [string match ICG* [[[$upper getInst] getMaster] getName]]} {
       dict lappend gate_arrivals [$upper getInst] $arrival
+      dict set leaf_gates $net [$upper getInst]
       break
     }
     set driver [buffer_driver $upper_net]
@@ -70,25 +78,49 @@ set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 
 # A late gated branch: its gate takes its clock one level higher up, from the
 # input of the buffer that drives it, if that buffer's delay does not move
-# the branch further ahead of the mean than it now lies behind.
-set raised 0
+# the branch further ahead of the mean than it now lies behind. A late leaf
+# outside such a branch is driven from its parent buffer's input in the same
+# way.
+proc raise_step {buffer} {
+  set name [$buffer getName]
+  return [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+set gate_raises {}
+set raised_gates [dict create]
 dict for {gate arrivals} $gate_arrivals {
-  set branch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set late [expr {$branch - $mean}]
+  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
   if {$late < $fix_late} continue
-  set clock_pin [$gate findITerm CLK]
-  set feeder [buffer_driver [$clock_pin getNet]]
+  set feeder [buffer_driver [[$gate findITerm CLK] getNet]]
   if {$feeder eq "NULL"} continue
-  set feeder_name [$feeder getName]
-  set step [expr {[get_property [get_pins $feeder_name/Y] arrival_max_rise] - [get_property [get_pins $feeder_name/A] arrival_max_rise]}]
+  set step [raise_step $feeder]
   if {$step > 2 * $late} {
     puts [format "clock fix: %s kept, %.1f ps late, its feeder takes %.1f ps" [$gate getName] $late $step]
     continue
   }
+  lappend gate_raises [list [$gate findITerm CLK] $feeder $late $step]
+  dict set raised_gates $gate 1
+}
+set leaf_raises {}
+dict for {net arrivals} $leaf_arrivals {
+  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+  if {$late < $fix_late} continue
+  set leaf [buffer_driver $net]
+  if {$leaf eq "NULL"} continue
+  set parent [buffer_driver [[$leaf findITerm A] getNet]]
+  if {$parent eq "NULL"} continue
+  set gated [expr {[dict exists $leaf_gates $net] && [dict exists $raised_gates [dict get $leaf_gates $net]]}]
+  set step [raise_step $parent]
+  if {$gated || $step > 2 * $late} continue
+  lappend leaf_raises [list [$leaf findITerm A] $parent $late $step]
+}
+set raised 0
+foreach item [concat $gate_raises $leaf_raises] {
+  lassign $item clock_pin feeder late step
   $clock_pin disconnect
   $clock_pin connect [[$feeder findITerm A] getNet]
   incr raised
-  puts [format "clock fix: %s raised above %s, %.1f ps late, %.1f ps step" [$gate getName] [$feeder getName] $late $step]
+  puts [format "clock fix: %s raised above %s, %.1f ps late, %.1f ps step" \
+    [[$clock_pin getInst] getName] [$feeder getName] $late $step]
 }
 
 # A slow leaf net is split in two along its longer side, as in the clock tree
@@ -138,12 +170,11 @@ foreach net [dict keys $slow_nets] {
   incr split_count
   puts "clock fix: [$net getName] split, [llength $far] of [llength $sinks] pins to [$copy getName]"
 }
-puts [format "clock fix: flip-flop mean %.1f ps, %d gates raised, %d leaves split" $mean $raised $split_count]
+puts [format "clock fix: flip-flop mean %.1f ps, %d gates and leaves raised, %d leaves split" $mean $raised $split_count]
 
 # the budgets from the changed tree, then the repair of the eco rounds
 read_sdc constraints/${design}_func.sdc
 add_port_hold_margin
-global_route -start_incremental
 repair_timing -setup -setup_margin 3 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement

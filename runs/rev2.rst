@@ -136,4 +136,14 @@ and the own clock check failed at SS::
     FAIL clock/ss/insertion min 262.3, max 323.6, mean 280.3 ps, limit 300 ps
     FAIL clock/ss/skew 61.3 ps, limit 40 ps
 
-The latest flip-flops are lane 1's result register (318 to 324 ps), the branch whose root buffer the trim kept. The slow pins are three of the sixteen fill-bank copies on one leaf net, placed near their data selects and so far apart. A clock-fix stage (``flow/clock_fix.tcl``, between the post-route rounds and the final stage) takes both kinds: a gated branch more than 20 ps late takes its gate's clock one level higher up, and a leaf net with a clock pin over 55 ps at SS is split as in the clock-tree stage. On ``rev2`` it raised lane 1's result gate above ``delaybuf_1_clk`` (branch 31.5 ps late, a 27.9 ps step) and split five leaf nets.
+The latest flip-flops are lane 1's result register (318 to 324 ps), the branch whose root buffer the trim kept. The slow pins are three of the sixteen fill-bank copies on one leaf net, placed near their data selects and so far apart. A clock-fix stage (``flow/clock_fix.tcl``, between the post-route rounds and the final stage) takes both kinds: a gated branch more than 20 ps late takes its gate's clock one level higher up, and a leaf net with a clock pin over 55 ps at SS is split as in the clock-tree stage.
+
+The clock-fix stage
+-------------------
+
+Its first run raised lane 1's result gate above ``delaybuf_1_clk`` (branch 31.5 ps late, a 27.9 ps step), split five leaf nets, inserted 322 hold buffers and routed 1,527 nets again in 30 minutes. It left setup at +10.5 ps and one hold path at -0.04 ps at FF, a register-file scan hop through a hold buffer that was RVT already. A hold-swap stage (``flow/hold_swap.tcl``) gave the launching flip-flop the RVT flavour, with no routing: hold +0.65 ps, setup unchanged. Sign-off of that database (``--record``, stopped after its first groups) then found two faults of the stage itself:
+
+* four of the five new leaf nets had no wires (``fail SS: 4 of 56980 loaded nets have no or partial parasitics (unrouted or open?): clock_fix_split_net_1, ...``), because the stage opened the global router's incremental mode after its edits, so the router did not see the new nets;
+* the own clock check still read 323.4 ps of insertion and 61.1 ps of skew: with lane 1's result branch raised, the latest flip-flops were the fill-bank copies on three leaves of the ungated tree (``clock_split_net_9`` and ``10``, ``clknet_6_42__leaf_clk_regs``), 32 to 34 ps behind the mean.
+
+The stage now opens the incremental mode first, takes every decision before any change, and also raises a leaf more than 20 ps behind the mean, outside a raised gated branch, to its parent buffer's input. On the post-route database it raises lane 1's result gate and nine leaves (22.2 to 34.0 ps late, steps of 23.9 to 26.4 ps) and splits the same five leaf nets.
