@@ -22,7 +22,8 @@ ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SETUP) $(SDC) flow/corners.tcl flow/rou
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/eco.tcl
 CLOCK_FIX_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/clock_fix.tcl
 HOLD_SWAP_INPUTS := $(BUILD_DIR)/5_clock.odb $(SETUP) $(SDC) flow/corners.tcl flow/hold_swap.tcl
-FINAL_INPUTS := $(BUILD_DIR)/5_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
+HOLD_FIX_INPUTS := $(BUILD_DIR)/5_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/hold_fix.tcl
+FINAL_INPUTS := $(BUILD_DIR)/5_hold.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(SETUP) $(SDC) flow/corners.tcl flow/views.tcl
 
 # stream-out: the cells' own layouts under the routed DEF, the SRAMs left as
@@ -129,7 +130,14 @@ $(BUILD_DIR)/hold_swap.inputs: $(BUILD_DIR)/5_clock.odb FORCE
 $(BUILD_DIR)/5_swap.odb: $(BUILD_DIR)/hold_swap.inputs
 	$(call run,hold_swap,$(OPENROAD) -no_init -exit flow/hold_swap.tcl)
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_swap.odb FORCE
+# hold buffers where no swap serves, their nets routed again
+$(BUILD_DIR)/hold_fix.inputs: $(BUILD_DIR)/5_swap.odb FORCE
+	$(call inputs_hash,$(HOLD_FIX_INPUTS))
+
+$(BUILD_DIR)/5_hold.odb: $(BUILD_DIR)/hold_fix.inputs
+	$(call run,hold_fix,$(OPENROAD) -no_init -exit flow/hold_fix.tcl)
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_hold.odb FORCE
 	$(call inputs_hash,$(FINAL_INPUTS))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.inputs

@@ -12,10 +12,9 @@ report_corners hold_swap_before
 
 # The last hold misses after the clock fix are mended by a slower threshold
 # flavour of a cell on the path, which keeps the footprint and the wires, so
-# nothing is routed again. In run rev2 one scan hop in the register file was
-# 0.05 ps short at FF, through a hold buffer that was RVT already, so the
-# launching flip-flop took the slower flavour. A swap that costs setup
-# anywhere is undone.
+# nothing is routed again. Cells are slowed one at a time along each failing
+# path, nearest the endpoint first, and a swap that costs setup anywhere or
+# gains no hold on its path is undone.
 set slower {_SL _L _L _R}
 proc slower_master {master} {
   global slower
@@ -27,8 +26,15 @@ proc slower_master {master} {
   return ""
 }
 
-set swapped 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -sort_by_slack] {
+# the endpoints first: a swap rebuilds the timing graph, which invalidates
+# any path found before it
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  lappend endpoints [$path pin]
+}
+
+proc path_cells {endpoint} {
+  set path [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -36,23 +42,41 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
     set cell [get_cells -of_objects $pin]
     if {[lsearch -exact $cells $cell] < 0} { lappend cells $cell }
   }
-  # nearest the endpoint first, the capturing flip-flop aside
-  foreach cell [lrange [lreverse $cells] 1 end] {
-    set inst [sta::sta_to_db_inst $cell]
+  return [list [get_property $path slack] $cells]
+}
+
+set swapped 0
+foreach endpoint $endpoints {
+  set tried {}
+  while 1 {
+    lassign [path_cells $endpoint] slack cells
+    if {$slack >= 0} break
+    # nearest the endpoint first, the capturing flip-flop aside
+    set inst NULL
+    foreach cell [lrange [lreverse $cells] 1 end] {
+      set candidate [sta::sta_to_db_inst $cell]
+      if {[$candidate getName] in $tried} continue
+      if {[slower_master [[$candidate getMaster] getName]] ne ""} {
+        set inst $candidate
+        break
+      }
+    }
+    if {$inst eq "NULL"} {
+      puts [format "hold swap: %s left at %.2f ps, no cell to slow" [get_full_name $endpoint] $slack]
+      break
+    }
+    lappend tried [$inst getName]
     set master [[$inst getMaster] getName]
     set target [slower_master $master]
-    if {$target eq ""} continue
-    set hold_before [sta::worst_slack -min]
     set setup_before [sta::worst_slack -max]
     $inst swapMaster [[ord::get_db] findMaster $target]
-    if {[sta::worst_slack -max] < min(0.0, $setup_before) || [sta::worst_slack -min] <= $hold_before} {
+    lassign [path_cells $endpoint] after
+    if {[sta::worst_slack -max] < min(0.0, $setup_before) || $after <= $slack} {
       $inst swapMaster [[ord::get_db] findMaster $master]
       continue
     }
     incr swapped
-    puts [format "hold swap: %s %s to %s, hold %.2f to %.2f ps" [$inst getName] $master $target \
-      $hold_before [sta::worst_slack -min]]
-    break
+    puts [format "hold swap: %s %s to %s, %s at %.2f ps" [$inst getName] $master $target [get_full_name $endpoint] $after]
   }
 }
 

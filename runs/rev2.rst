@@ -147,3 +147,13 @@ Its first run raised lane 1's result gate above ``delaybuf_1_clk`` (branch 31.5 
 * the own clock check still read 323.4 ps of insertion and 61.1 ps of skew: with lane 1's result branch raised, the latest flip-flops were the fill-bank copies on three leaves of the ungated tree (``clock_split_net_9`` and ``10``, ``clknet_6_42__leaf_clk_regs``), 32 to 34 ps behind the mean.
 
 The stage now opens the incremental mode first, takes every decision before any change, and also raises a leaf more than 20 ps behind the mean, outside a raised gated branch, to its parent buffer's input. On the post-route database it raises lane 1's result gate and nine leaves (22.2 to 34.0 ps late, steps of 23.9 to 26.4 ps) and splits the same five leaf nets.
+
+Its second run raised the gate and nine leaves, split five leaf nets and routed 1,553 nets again in 30 minutes, but the routed result was short of hold where the estimate had met it::
+
+    clock fix output: setup 6.3 ps, hold -7.5 ps
+
+The hold-swap stage in its first form swapped one cell and then crashed in OpenSTA (``sta::Path::prevArc``, an assertion in ``PathExpanded``), since it walked paths that the swap had invalidated. It now lists the endpoints first and finds each path again after every swap, slowing cells one at a time along the path. It swapped 11 flip-flops from LVT to RVT and left two scan hops of the packer's queue at -0.34 and -0.28 ps at FF, whose launching flip-flops were RVT already::
+
+    hold swap: 11 cells, setup 6.26 ps, hold -0.35 ps
+
+A last stage (``flow/hold_fix.tcl``) gives such misses hold buffers and routes only the nets whose pins changed.
