@@ -157,3 +157,76 @@ The hold-swap stage in its first form swapped one cell and then crashed in OpenS
     hold swap: 11 cells, setup 6.26 ps, hold -0.35 ps
 
 A last stage (``flow/hold_fix.tcl``) gives such misses hold buffers and routes only the nets whose pins changed.
+
+The hold-fix stage found 39 endpoints within its 5 ps margin, inserted 15 hold buffers and routed 74 nets again (31 minutes, the fixed cost of a detailed-routing pass)::
+
+    hold fix output: setup 6.0 ps, hold 4.3 ps
+
+Sign-off
+--------
+
+``signoff run`` with ``--record`` on the final database, in both configurations side by side (``build/signoff/record-1125`` and ``record-941``)::
+
+    SIGNOFF PASS jewelry_cfm_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS jewelry_cfm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The own checks on the same database::
+
+    xprop passed (53 s)
+    scan passed (62 s)
+    vt passed (7 s)
+    FAIL clock/ss/insertion min 262.5, max 308.5, mean 281.4 ps, limit 300 ps
+    FAIL clock/ss/skew 46.0 ps, limit 40 ps
+    clock/ff passed (60 s)
+
+The latest flip-flops at SS are now lag-file entries on the leaves of slots 0 and 6 in the east channel (304 to 308 ps). They were 20 to 27 ps behind the mean before the clock fix, below its threshold, and the nine raised leaves and the raised gate loaded the nets above them. Neither the trim nor the clock fix measures again after its changes, so a raise that slows its neighbours is not seen in the same run. The row stands in ``tb/pending``. The bench monitor passed in all ten runs (compound at most 5, lag at most 8), and ``make fault-monitor`` failed each of its seven faults as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 at 888 ps (``grade888``)
+     - ``rev2`` at 888 ps
+     - ``rev2`` at 941 ps
+   * - setup at SS
+     - -47.9 ps, 482 endpoints below zero
+     - +6.0 ps
+     - +59.0 ps
+   * - hold at FF
+     - +3.9 ps
+     - +4.3 ps
+     - +4.3 ps
+   * - clock skew at SS (own check)
+     - 38.6 ps (``bypass4``)
+     - 46.0 ps
+     - the same database
+   * - cells placed
+     - 54,840
+     - 56,342
+     - the same database
+   * - final utilization
+     - 57.2%
+     - 58.1%
+     - the same database
+   * - SLVT share
+     - 11.7%
+     - 13.0%
+     - the same database
+   * - power on the workload (estimate)
+     - 33.2 mW at 1.0625 GHz
+     - 36.2 mW at 1.125 GHz
+     - 34.1 mW at 1.0625 GHz
+   * - IR drop (estimate)
+     - 0.88%
+     - 0.94%
+     - 0.89%
+
+Worst paths
+-----------
+
+At 888 ps the worst setup path at SS still runs from a read-pointer copy of the input buffer into ``status_word`` through the beat decode and the buffered select of the weights' write (+6.0 ps), and the packer's output select follows. The worst hold path at FF is a register-file scan hop. Timing figures are sign-off's; the SRAM paths in them rest on typical-only views and are estimates.
+
+Not run
+-------
+
+The fault targets of the own checks and of the view check were not run on this database. ``make signoff`` from a clean checkout was not run: the database was built stage by stage while the stages after the post-route rounds were written, with make's input hashes deciding each rerun, and the stages that ran last used the flow of commit ``a90cfb2``.
