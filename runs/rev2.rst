@@ -170,6 +170,13 @@ Sign-off
     SIGNOFF PASS jewelry_cfm_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS jewelry_cfm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+Then with ``--release`` at commit ``7d46ce4``, which compared the figures with ``runs/signoff.csv``::
+
+    SIGNOFF PASS jewelry_cfm_1125: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jewelry_cfm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The view check against the 888 ps record run passed its 44 items (``views passed (347 s)``), with the Liberty slacks of each port group within 20 ps of flat timing (output setup at FF 5.4 to 5.8 ps lower in the views).
+
 The own checks on the same database::
 
     xprop passed (53 s)
