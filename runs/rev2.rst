@@ -228,6 +228,8 @@ The latest flip-flops at SS are now lag-file entries on the leaves of slots 0 an
      - 0.94%
      - 0.89%
 
+A trial on a copy of the final database, not in the flow and not committed, gave the clock buffers of the 177 flip-flops later than 298 ps at SS (their leaf buffers and two levels above, 82 buffers) the SLVT flavour, which keeps footprints and wires. On the final stage's extraction, without derates, the flip-flop arrivals then spanned 258.1 to 297.4 ps (39.3 ps). Its effect on setup and hold was not timed, and the own check did not run on it.
+
 Worst paths
 -----------
 
