@@ -23,7 +23,8 @@ ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC) flow/corners.tcl flow/clo
 CLOCK_FIX_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/clock_fix.tcl
 HOLD_SWAP_INPUTS := $(BUILD_DIR)/5_clock.odb $(SETUP) $(SDC) flow/corners.tcl flow/hold_swap.tcl
 HOLD_FIX_INPUTS := $(BUILD_DIR)/5_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/hold_fix.tcl
-FINAL_INPUTS := $(BUILD_DIR)/5_hold.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
+CLOCK_SWAP_INPUTS := $(BUILD_DIR)/5_hold.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_swap.tcl
+FINAL_INPUTS := $(BUILD_DIR)/5_clock_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(SETUP) $(SDC) flow/corners.tcl flow/views.tcl
 
 # stream-out: the cells' own layouts under the routed DEF, the SRAMs left as
@@ -137,7 +138,14 @@ $(BUILD_DIR)/hold_fix.inputs: $(BUILD_DIR)/5_swap.odb FORCE
 $(BUILD_DIR)/5_hold.odb: $(BUILD_DIR)/hold_fix.inputs
 	$(call run,hold_fix,$(OPENROAD) -no_init -exit flow/hold_fix.tcl)
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_hold.odb FORCE
+# late clock branches sped up by SLVT clock buffers, no routing
+$(BUILD_DIR)/clock_swap.inputs: $(BUILD_DIR)/5_hold.odb FORCE
+	$(call inputs_hash,$(CLOCK_SWAP_INPUTS))
+
+$(BUILD_DIR)/5_clock_swap.odb: $(BUILD_DIR)/clock_swap.inputs
+	$(call run,clock_swap,$(OPENROAD) -no_init -exit flow/clock_swap.tcl)
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_clock_swap.odb FORCE
 	$(call inputs_hash,$(FINAL_INPUTS))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.inputs

@@ -171,7 +171,9 @@ Clock fix
 
 The trim of the first round keeps a gated branch's root buffer when taking it out would hang more than four loads on the clock gate, because the gate's ICGx1 then drives them too slowly (in run ``rev2`` lane 1's result branch went 200 ps late that way and broke hold). Such a branch can stay late as a whole, and a leaf net of copies that sit near their own loads can have slow far pins. A clock-fix stage after the rounds (``flow/clock_fix.tcl``) measures the arrivals and clock-pin slews at SS on the extracted wires, without derates, as the clock check takes them. Every decision is taken on the tree as routed, before any change. A gated branch more than 20 ps behind the mean takes its gate's clock from the input of the buffer that drives the gate, one level higher up, unless that buffer's delay is more than twice the lateness. A leaf more than 20 ps behind the mean, outside such a branch, is driven from its parent buffer's input under the same rule. A leaf net with a clock pin slower than 55 ps is split in two along its longer side, as in the clock-tree stage. The global router's incremental mode is opened before the first change, so that the new nets are routed. The stage then repairs setup and hold as a round does, routes the touched nets again and writes ``5_clock.odb``, which the hold-swap stage reads.
 
-A hold miss that is left after the clock fix is mended without routing (``flow/hold_swap.tcl``): for each failing path, nearest the endpoint first, a cell takes the next slower threshold flavour (SLVT to LVT, LVT to RVT), which keeps its footprint and wires, and the swap is undone if it costs setup or gains no hold. Cells are slowed one at a time along each failing path, so a path can take several swaps. The stage writes ``5_swap.odb``. A miss that no swap can take (the cells on its path are RVT already) gets hold buffers from the resizer in a last stage (``flow/hold_fix.tcl``), which routes only the nets whose pins changed and writes ``5_hold.odb`` for the final stage; with no miss left it passes its input on.
+A hold miss that is left after the clock fix is mended without routing (``flow/hold_swap.tcl``): for each failing path, nearest the endpoint first, a cell takes the next slower threshold flavour (SLVT to LVT, LVT to RVT), which keeps its footprint and wires, and the swap is undone if it costs setup or gains no hold. Cells are slowed one at a time along each failing path, so a path can take several swaps. The stage writes ``5_swap.odb``. A miss that no swap can take (the cells on its path are RVT already) gets hold buffers from the resizer in a last stage (``flow/hold_fix.tcl``), which routes only the nets whose pins changed and writes ``5_hold.odb``; with no miss left it passes its input on.
+
+The trim and the clock fix each decide once on the routed tree, so a raise that loads an upper net can leave other leaves late. The last stage before the final one (``flow/clock_swap.tcl``) measures the flip-flop arrivals at SS without derates and gives the clock buffers above every flip-flop more than 14 ps behind the mean (its leaf buffer and two levels up) the SLVT flavour, which keeps footprints and wires, and writes ``5_clock_swap.odb`` for the final stage.
 
 Fill and stream-out
 -------------------
@@ -299,6 +301,9 @@ Each stage writes its database into ``build/jewelry_cfm/``. A stage runs again w
    * - (with ``make finish``)
      - ``flow/hold_fix.tcl``
      - ``5_hold.odb``: hold buffers for the misses that no swap takes, their nets routed again
+   * - (with ``make finish``)
+     - ``flow/clock_swap.tcl``
+     - ``5_clock_swap.odb``: the clock buffers above late flip-flops in SLVT, no routing
    * - ``make finish``
      - ``flow/final.tcl``, then KLayout
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef`` and ``6_final.gds``: fill, extraction and timing at SS and FF

@@ -228,7 +228,23 @@ The latest flip-flops at SS are now lag-file entries on the leaves of slots 0 an
      - 0.94%
      - 0.89%
 
-A trial on a copy of the final database, not in the flow and not committed, gave the clock buffers of the 177 flip-flops later than 298 ps at SS (their leaf buffers and two levels above, 82 buffers) the SLVT flavour, which keeps footprints and wires. On the final stage's extraction, without derates, the flip-flop arrivals then spanned 258.1 to 297.4 ps (39.3 ps). Its effect on setup and hold was not timed, and the own check did not run on it.
+The clock-swap stage
+--------------------
+
+A trial on a copy of the final database gave the clock buffers above the 177 flip-flops later than 298 ps at SS (their leaf buffers and two levels up) the SLVT flavour, which keeps footprints and wires: the arrivals then spanned 258.1 to 297.4 ps. That became the last stage before the final one (``flow/clock_swap.tcl``), with its threshold set from two trials on the hold-fix database: 17 ps behind the mean swapped 56 buffers and left 258.1 to 298.3 ps (40.2 ps), and 14 ps swapped 120 buffers::
+
+    clock swap: mean 281.4 ps, 120 buffers to SLVT, flip-flops 258.1 to 295.2 ps
+    clock swap: setup 14.10 ps, hold 3.32 ps
+
+The earlier launch of the late registers also took setup from +6.0 to +14.1 ps on the flow's extraction. The own checks on the final database then passed::
+
+    xprop passed (53 s)
+    scan passed (64 s)
+    pass vt/slvt 13.2% at most 32% (LVT 19.2%, RVT 67.6%, SLVT 13.2% of 56342)
+    pass clock/ss/insertion min 258.1, max 295.2, mean 279.2 ps, limit 300 ps
+    pass clock/ss/skew 37.1 ps, limit 40 ps
+    clock/ff passed (70 s)
+    outline passed (6 s)
 
 Worst paths
 -----------

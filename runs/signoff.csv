@@ -18,10 +18,10 @@ jewelry_cfm,core_area_um2,25218.5
 jewelry_cfm,die_area_um2,26669.2
 jewelry_cfm,excepted_endpoints,0
 jewelry_cfm,exceptions,1
-jewelry_cfm,hold_slack_ns,0.004294
+jewelry_cfm,hold_slack_ns,0.003316
 jewelry_cfm,period_ns,0.941
-jewelry_cfm,power_mw,34.0553
-jewelry_cfm,setup_slack_ns,0.059025
+jewelry_cfm,power_mw,34.1491
+jewelry_cfm,setup_slack_ns,0.0671
 jewelry_cfm,synth_cells,46685
 jewelry_cfm,timed_endpoints,28988
 jewelry_cfm,wire_length_um,318594
@@ -31,10 +31,10 @@ jewelry_cfm_1125,core_area_um2,25218.5
 jewelry_cfm_1125,die_area_um2,26669.2
 jewelry_cfm_1125,excepted_endpoints,0
 jewelry_cfm_1125,exceptions,1
-jewelry_cfm_1125,hold_slack_ns,0.004294
+jewelry_cfm_1125,hold_slack_ns,0.003316
 jewelry_cfm_1125,period_ns,0.888
-jewelry_cfm_1125,power_mw,36.1965
-jewelry_cfm_1125,setup_slack_ns,0.006025
+jewelry_cfm_1125,power_mw,36.2955
+jewelry_cfm_1125,setup_slack_ns,0.0141
 jewelry_cfm_1125,synth_cells,46685
 jewelry_cfm_1125,timed_endpoints,28988
 jewelry_cfm_1125,wire_length_um,318594
