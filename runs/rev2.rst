@@ -162,10 +162,10 @@ The hold-fix stage found 39 endpoints within its 5 ps margin, inserted 15 hold b
 
     hold fix output: setup 6.0 ps, hold 4.3 ps
 
-Sign-off
---------
+Sign-off before the clock swap
+------------------------------
 
-``signoff run`` with ``--record`` on the final database, in both configurations side by side (``build/signoff/record-1125`` and ``record-941``)::
+``signoff run`` with ``--record`` on the final database of that time, in both configurations side by side (``build/signoff/record-1125`` and ``record-941``)::
 
     SIGNOFF PASS jewelry_cfm_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS jewelry_cfm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
@@ -186,47 +186,7 @@ The own checks on the same database::
     FAIL clock/ss/skew 46.0 ps, limit 40 ps
     clock/ff passed (60 s)
 
-The latest flip-flops at SS are now lag-file entries on the leaves of slots 0 and 6 in the east channel (304 to 308 ps). They were 20 to 27 ps behind the mean before the clock fix, below its threshold, and the nine raised leaves and the raised gate loaded the nets above them. Neither the trim nor the clock fix measures again after its changes, so a raise that slows its neighbours is not seen in the same run. The row stands in ``tb/pending``. The bench monitor passed in all ten runs (compound at most 5, lag at most 8), and ``make fault-monitor`` failed each of its seven faults as it should.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1 at 888 ps (``grade888``)
-     - ``rev2`` at 888 ps
-     - ``rev2`` at 941 ps
-   * - setup at SS
-     - -47.9 ps, 482 endpoints below zero
-     - +6.0 ps
-     - +59.0 ps
-   * - hold at FF
-     - +3.9 ps
-     - +4.3 ps
-     - +4.3 ps
-   * - clock skew at SS (own check)
-     - 38.6 ps (``bypass4``)
-     - 46.0 ps
-     - the same database
-   * - cells placed
-     - 54,840
-     - 56,342
-     - the same database
-   * - final utilization
-     - 57.2%
-     - 58.1%
-     - the same database
-   * - SLVT share
-     - 11.7%
-     - 13.0%
-     - the same database
-   * - power on the workload (estimate)
-     - 33.2 mW at 1.0625 GHz
-     - 36.2 mW at 1.125 GHz
-     - 34.1 mW at 1.0625 GHz
-   * - IR drop (estimate)
-     - 0.88%
-     - 0.94%
-     - 0.89%
+The latest flip-flops at SS are now lag-file entries on the leaves of slots 0 and 6 in the east channel (304 to 308 ps). They were 20 to 27 ps behind the mean before the clock fix, below its threshold, and the nine raised leaves and the raised gate loaded the nets above them. Neither the trim nor the clock fix measures again after its changes, so a raise that slows its neighbours is not seen in the same run. The row stood in ``tb/pending`` until the clock swap below. The bench monitor passed in all ten runs (compound at most 5, lag at most 8), and ``make fault-monitor`` failed each of its seven faults as it should.
 
 The clock-swap stage
 --------------------
@@ -246,12 +206,68 @@ The earlier launch of the late registers also took setup from +6.0 to +14.1 ps o
     clock/ff passed (70 s)
     outline passed (6 s)
 
+Sign-off
+--------
+
+``signoff run`` with ``--record`` on the final database, in both configurations side by side::
+
+    SIGNOFF PASS jewelry_cfm_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS jewelry_cfm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Then with ``--release`` at commit ``8adb7ae``, which compared the figures with ``runs/signoff.csv``::
+
+    SIGNOFF PASS jewelry_cfm_1125: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jewelry_cfm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The own checks passed (above), the view check against the 888 ps record run passed its 44 items (``views passed (338 s)``), and the bench monitor, which reads the RTL, passed on the revision 2 RTL in all ten runs. ``tb/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 at 888 ps (``grade888``)
+     - ``rev2`` at 888 ps
+     - ``rev2`` at 941 ps
+   * - setup at SS
+     - -47.9 ps, 482 endpoints below zero
+     - +14.1 ps (+6.0 before the clock swap)
+     - +67.1 ps
+   * - hold at FF
+     - +3.9 ps
+     - +3.3 ps
+     - +3.3 ps
+   * - clock skew at SS (own check)
+     - 38.6 ps (``bypass4``)
+     - 37.1 ps (46.0 before the clock swap)
+     - the same database
+   * - cells placed
+     - 54,840
+     - 56,342
+     - the same database
+   * - final utilization
+     - 57.2%
+     - 58.1%
+     - the same database
+   * - SLVT share
+     - 11.7%
+     - 13.2%
+     - the same database
+   * - power on the workload (estimate)
+     - 33.2 mW at 1.0625 GHz
+     - 36.3 mW at 1.125 GHz
+     - 34.1 mW at 1.0625 GHz
+   * - IR drop (estimate)
+     - 0.88%
+     - 1.20%
+     - 1.14%
+
+
 Worst paths
 -----------
 
-At 888 ps the worst setup path at SS still runs from a read-pointer copy of the input buffer into ``status_word`` through the beat decode and the buffered select of the weights' write (+6.0 ps), and the packer's output select follows. The worst hold path at FF is a register-file scan hop. Timing figures are sign-off's; the SRAM paths in them rest on typical-only views and are estimates.
+At 888 ps the worst setup path at SS still runs from a read-pointer copy of the input buffer into ``status_word`` through the beat decode and the buffered select of the weights' write (+14.1 ps after the clock swap, +6.0 ps before it). The worst hold path at FF is a register-file scan hop. Timing figures are sign-off's; the SRAM paths in them rest on typical-only views and are estimates.
 
 Not run
 -------
 
-The fault targets of the own checks and of the view check were not run on this database. ``make signoff`` from a clean checkout was not run: the database was built stage by stage while the stages after the post-route rounds were written, with make's input hashes deciding each rerun, and the stages that ran last used the flow of commit ``a90cfb2``.
+The fault targets of the own checks and of the view check were not run on this database. ``make signoff`` from a clean checkout was not run: the database was built stage by stage while the stages after the post-route rounds were written, with make's input hashes deciding each rerun, and the stages that ran last used the flow of commit ``8adb7ae``.
