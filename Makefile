@@ -230,17 +230,18 @@ include scripts/monitor.mk
 include scripts/views.mk
 
 # the whole sign-off: every stage to GDS and the hand-off views, the sign-off
-# command at 888 ps and at 941 ps on the one database, then the project's own
-# checks on the final layout, the bench monitor and the read-back of the
+# command at 888 ps and at 941 ps on the one database (side by side, each
+# with its own folder, and one after the other with --record, since both
+# renew runs/signoff.csv), then the project's own checks on the final layout, the bench monitor and the read-back of the
 # hand-off views (SIGNOFF_FLAGS=--record renews runs/signoff.csv,
 # SIGNOFF_FLAGS=--release applies the release bars)
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS = $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,2)
 
 .PHONY: signoff signoff-1125 signoff-941 own-and-views
 signoff: finish views picture
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-1125 || status=1; \
-	$(MAKE) --no-print-directory signoff-941 || status=1; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-1125 signoff-941 || status=1; \
 	$(MAKE) --no-print-directory own-and-views || status=1; \
 	exit $$status
 
