@@ -200,9 +200,9 @@ SIGNOFF ?= signoff
 # one layout, signed off at two speed grades: 1.125 GHz (888 ps) and 1.0625 GHz (941 ps)
 SIGNOFF_CONFIG := signoff/$(DESIGN)_1125.toml
 SIGNOFF_CONFIG_941 := signoff/$(DESIGN).toml
-CI_STEPS := ci-function ci-function-941 ci-monitor ci-place ci-early
+CI_STEPS := ci-function ci-function-941 ci-monitor ci-units ci-place ci-early
 
-.PHONY: ci ci-function ci-function-941 ci-monitor ci-early $(CI_STEPS)
+.PHONY: ci ci-function ci-function-941 ci-monitor ci-units ci-early $(CI_STEPS)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -212,6 +212,10 @@ ci-function-941:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_941) --only lock,design,bench --out build/signoff/ci-function-941
 
 ci-monitor: check-monitor
+
+# the compound and correlator lanes' own benches, both filter modes
+ci-units:
+	$(MAKE) -C tests/units compound correlator BUILD=$(CURDIR)/build/units
 
 ci-early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb --out build/signoff/ci-early

@@ -73,11 +73,11 @@ With the filter mode (register 5) at 1, the filter is bypassed and y[n] = x[n] f
 Accumulator bound
 ~~~~~~~~~~~~~~~~~
 
-The largest magnitude of a term before rounding is 2 x 32,632^2 = 2,129,694,848, so a rounded term lies in -64,994 to 64,993. With the filter on, an ensemble of at most 16 frames adds at most 15 nonzero terms to R0 and 14 to R1, so |R1| is at most 909,916 and R0 at most 974,895.
+The largest magnitude of a term before rounding is 2 x 32,632^2 = 2,129,694,848, so a rounded term lies in -64,993 to 64,993. With the filter on, an ensemble of at most 16 frames adds at most 15 nonzero terms to R0 and 14 to R1, so |R1| is at most 909,902 and R0 at most 974,895.
 
 With the filter bypassed, y is a compound sample, at most 16,320 in magnitude, so a term before rounding is at most 2 x 16,320^2 = 532,684,800 in magnitude and a rounded term lies in -16,256 to 16,256. Frame 0 now adds its power to R0, so R0 sums at most 16 terms and R1 at most 15 (y[-1] = 0): R0 is at most 260,096 and |R1| at most 243,840.
 
-In both modes R0 is a sum of at most 16 rounded powers of at most 64,993 each, so at most 1,039,888, and |R1| is a sum of at most 15 rounded terms of at most 64,994, so at most 974,910. Both lie well inside the 22-bit limits of 2,097,151 (signed) and 4,194,303 (unsigned). The accumulators therefore never saturate at legal settings in either mode. The clamp is kept, and its arm is excluded from coverage for this reason.
+In both modes R0 is a sum of at most 16 rounded powers of at most 64,993 each, so at most 1,039,888, and |R1| is a sum of at most 15 rounded terms of at most 64,993 in magnitude, so at most 974,895. Both lie well inside the 22-bit limits of 2,097,151 (signed) and 4,194,303 (unsigned). The accumulators therefore never saturate at legal settings in either mode. The clamp is kept, and its arm is excluded from coverage for this reason.
 
 Lag word
 ~~~~~~~~

@@ -1,9 +1,9 @@
-# cfm_clock_gate instantiates a kit ICG cell that has no simulation model, so
-# a behavioural model of the wrapper can be given in CLOCK_GATE
+# cfm_clock_gate instantiates a kit ICG cell that Verilator can't read, so the
+# bench monitor's behavioural model of that cell is compiled with it
 VERILATOR ?= verilator
 RTL := ../../rtl
 BUILD ?= ../../build/units
-CLOCK_GATE ?= $(RTL)/cfm_clock_gate.sv
+CLOCK_GATE ?= $(RTL)/cfm_clock_gate.sv ../monitor/icg_model.sv
 SEED ?= 1
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal

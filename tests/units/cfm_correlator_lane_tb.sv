@@ -20,6 +20,8 @@ module cfm_correlator_lane_tb;
     longint real_part;
     longint imag_part;
     longint power;
+    bit     bypass;
+    bit     frame_first;
     bit     valid;
   } pass_t;
 
@@ -33,6 +35,7 @@ module cfm_correlator_lane_tb;
   logic [14:0]  x_i = '0;
   logic [14:0]  x_q = '0;
   logic         filter_load = 1'b0;
+  logic         filter_bypass = 1'b0;
   logic         product_load = 1'b0;
   logic         round_load = 1'b0;
   logic         result_load = 1'b0;
@@ -51,6 +54,7 @@ module cfm_correlator_lane_tb;
     .x_i           (x_i),
     .x_q           (x_q),
     .filter_load   (filter_load),
+    .filter_bypass (filter_bypass),
     .product_load  (product_load),
     .round_load    (round_load),
     .result_load   (result_load),
@@ -64,8 +68,8 @@ module cfm_correlator_lane_tb;
   pass_t filter_stage;
   pass_t product_stage;
   pass_t round_stage;
+  pass_t result_stage;
   logic [127:0] expected_result;
-  bit result_valid = 1'b0;
 
   int passed = 0;
   int failed = 0;
@@ -75,6 +79,10 @@ module cfm_correlator_lane_tb;
   int clamp_imag_low = 0;
   int clamp_power = 0;
   int forwarded = 0;
+  int checked_filtered = 0;
+  int checked_bypassed = 0;
+  int bypassed_first = 0;
+  int mode_held = 0;
 
   function automatic longint rounded(longint value);
     return (value + 64'sd16384) >>> 15;
@@ -206,6 +214,8 @@ module cfm_correlator_lane_tb;
 
     state = forward ? accumulate(round_stage, 1'b0) : stored_state;
     loaded.valid = 1'b1;
+    loaded.bypass = filter_bypass;
+    loaded.frame_first = frame_first;
     loaded.x_i = longint'($signed(x_i));
     loaded.x_q = longint'($signed(x_q));
     if (frame_first) begin
@@ -228,7 +238,7 @@ module cfm_correlator_lane_tb;
 
     if (result_load) begin
       expected_result = accumulate(round_stage, round_stage.valid);
-      result_valid = round_stage.valid;
+      result_stage = round_stage;
     end
     if (round_load) begin
       round_stage = product_stage;
@@ -241,21 +251,36 @@ module cfm_correlator_lane_tb;
     end
     if (filter_load) begin
       filter_stage = operand_stage;
-      filter_stage.y_i = operand_stage.x_i - operand_stage.x_prev_i;
-      filter_stage.y_q = operand_stage.x_q - operand_stage.x_prev_q;
+      if (operand_stage.bypass) begin
+        filter_stage.y_i = operand_stage.x_i;
+        filter_stage.y_q = operand_stage.x_q;
+      end else begin
+        filter_stage.y_i = operand_stage.x_i - operand_stage.x_prev_i;
+        filter_stage.y_q = operand_stage.x_q - operand_stage.x_prev_q;
+      end
     end
     if (operand_load) begin
       operand_stage = loaded;
       if (forward) begin
         forwarded++;
       end
+    end else if (operand_stage.valid && filter_bypass != operand_stage.bypass) begin
+      mode_held++;
     end
 
     @(posedge clk);
     @(negedge clk);
 
-    if (result_valid) begin
+    if (result_stage.valid) begin
       compare("result", result, expected_result);
+      if (!result_stage.bypass) begin
+        checked_filtered++;
+      end else begin
+        checked_bypassed++;
+        if (result_stage.frame_first) begin
+          bypassed_first++;
+        end
+      end
     end
     if (round_stage.valid) begin
       next_word = accumulate(round_stage, 1'b0);
@@ -265,6 +290,7 @@ module cfm_correlator_lane_tb;
 
   initial begin
     int seed;
+    bit tile_bypass;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -274,6 +300,8 @@ module cfm_correlator_lane_tb;
     filter_stage.valid = 1'b0;
     product_stage.valid = 1'b0;
     round_stage.valid = 1'b0;
+    result_stage.valid = 1'b0;
+    tile_bypass = 1'b0;
 
     @(negedge clk);
 
@@ -297,13 +325,27 @@ module cfm_correlator_lane_tb;
       stored_state = ($urandom_range(0, 3) == 0) ? result : random_state();
       x_i = pick_x();
       x_q = pick_x();
+
+      // The mode is read only with an operand, so it is random in the other
+      // cycles to show that a held operand keeps the mode it was loaded with.
+      if ($urandom_range(0, 31) == 0) begin
+        tile_bypass = ~tile_bypass;
+      end
+      filter_bypass = operand_load ? tile_bypass : 1'($urandom);
+
       step();
     end
 
     $display("correlator: clamps hit: real %0d high %0d low, imag %0d high %0d low, power %0d; %0d operands forwarded",
              clamp_real_high, clamp_real_low, clamp_imag_high, clamp_imag_low, clamp_power, forwarded);
+    $display("correlator: results %0d filtered, %0d bypassed (%0d at frame 0); mode changed under %0d held operands",
+             checked_filtered, checked_bypassed, bypassed_first, mode_held);
     if (clamp_real_high == 0 || clamp_real_low == 0 || clamp_imag_high == 0 || clamp_imag_low == 0 || clamp_power == 0) begin
       $display("correlator: a saturation case was never reached");
+      failed++;
+    end
+    if (checked_filtered == 0 || checked_bypassed == 0 || bypassed_first == 0 || mode_held == 0) begin
+      $display("correlator: a filter mode case was never reached");
       failed++;
     end
     $display("correlator: %0d passed, %0d failed", passed, failed);
