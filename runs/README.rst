@@ -275,14 +275,25 @@ Each row is one run of the flow. Slack figures are at the slow corner (SS, 0.63 
      - not counted
 
    * - ``rev2``
-     - ``237b0fc`` (RTL), flow of ``a90cfb2``
-     - every stage to GDS and views, the clock-fix, hold-swap and hold-fix stages, ``signoff run --record`` in both configurations: ``SIGNOFF PASS``; own clock check fails at SS (skew 46.0 ps, insertion 308.5 ps)
-     - +6.0 at 888 ps, +59.0 at 941 ps (SS, extracted)
+     - ``237b0fc`` (RTL), flow of ``8adb7ae``
+     - every stage to GDS and views, built stage by stage, with the clock-fix, hold-swap, hold-fix and clock-swap stages; ``signoff run`` with ``--record`` and with ``--release`` in both configurations: ``SIGNOFF PASS``; own checks, monitor and view check pass (before the clock swap: setup +6.0 ps at 888 ps, own clock check failed at SS with 46.0 ps of skew)
+     - +14.1 at 888 ps, +67.1 at 941 ps (SS, extracted)
      - 0
-     - +14.0 (SS), +4.3 (FF)
+     - +12.7 (SS), +3.3 (FF)
      - 0
      - 0 router markers, 0 DRC outside stock rules
      - 56,342
      - 7,517, 58.1% utilization
 
-The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) ``full2.rst`` (the second whole sign-off, the first from a clean clone), ``full3.rst`` (the balanced clock tree and the post-route stage) ``full5.rst`` (post-route rounds with electrical repair and clock trim, the first ``SIGNOFF PASS``, and its clean rebuild ``full6``) ``full7.rst`` (the release run of 1.0, with the frozen outline and the shared clock-edit code) ``record11.rst`` (the SRAM power counted once) ``bypass.rst`` (the filter bypass ECO of release 1.1, runs ``bypass1`` to ``bypass4``) ``clean1.rst`` (1.0 and the ECO built and signed off in one run from a clean checkout) ``clean2.rst`` (the same on a newly laid machine, with the view check's netlist and SPEF faults), ``grade888.rst`` (release 1.1 timed at 888 ps) and ``rev2.rst`` (revision 2: ``base888``, ``r2a``, ``att2`` and the build and sign-off of ``rev2``). ``full4`` ran the post-route rounds without the clock trim and was stopped in its first detailed routing, once the trim was ready, so that one run would carry both. ``place2`` only gated the scan outputs, and ``full1`` was built on it.
+   * - ``clean3``
+     - ``79c75ba``, clean clone (release 2.0)
+     - every stage to GDS and views, ``make signoff`` with ``--release``: ``SIGNOFF PASS`` in both configurations (30 passed each); own checks, monitor and view check pass; the same database as ``rev2``, file for file
+     - +14.1 at 888 ps, +67.1 at 941 ps (SS, extracted)
+     - 0
+     - +12.7 (SS), +3.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC outside stock rules
+     - 56,342
+     - 7,517, 58.1% utilization
+
+The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) ``full2.rst`` (the second whole sign-off, the first from a clean clone), ``full3.rst`` (the balanced clock tree and the post-route stage) ``full5.rst`` (post-route rounds with electrical repair and clock trim, the first ``SIGNOFF PASS``, and its clean rebuild ``full6``) ``full7.rst`` (the release run of 1.0, with the frozen outline and the shared clock-edit code) ``record11.rst`` (the SRAM power counted once) ``bypass.rst`` (the filter bypass ECO of release 1.1, runs ``bypass1`` to ``bypass4``) ``clean1.rst`` (1.0 and the ECO built and signed off in one run from a clean checkout) ``clean2.rst`` (the same on a newly laid machine, with the view check's netlist and SPEF faults), ``grade888.rst`` (release 1.1 timed at 888 ps) ``rev2.rst`` (revision 2: ``base888``, ``r2a``, ``att2`` and the build and sign-off of ``rev2``) and ``clean3.rst`` (release 2.0 built and signed off from a clean checkout). ``full4`` ran the post-route rounds without the clock trim and was stopped in its first detailed routing, once the trim was ready, so that one run would carry both. ``place2`` only gated the scan outputs, and ``full1`` was built on it.

@@ -270,4 +270,4 @@ At 888 ps the worst setup path at SS still runs from a read-pointer copy of the 
 Not run
 -------
 
-The fault targets of the own checks and of the view check were not run on this database. ``make signoff`` from a clean checkout was not run: the database was built stage by stage while the stages after the post-route rounds were written, with make's input hashes deciding each rerun, and the stages that ran last used the flow of commit ``8adb7ae``.
+The fault targets of the own checks and of the view check were not run in this run. They ran later on the same build folder, and each failed with its expected line (run ``clean3``). ``make signoff`` from a clean checkout was not run: the database was built stage by stage while the stages after the post-route rounds were written, with make's input hashes deciding each rerun, and the stages that ran last used the flow of commit ``8adb7ae``.
