@@ -13,8 +13,10 @@ report_corners hold_swap_before
 # The last hold misses after the clock fix are mended by a slower threshold
 # flavour of a cell on the path, which keeps the footprint and the wires, so
 # nothing is routed again. Cells are slowed one at a time along each failing
-# path, nearest the endpoint first, and a swap that costs setup anywhere or
-# gains no hold on its path is undone.
+# path, nearest the endpoint first. A swap is undone when it brings the worst
+# setup slack below zero (or below its value before the swap, where that was
+# negative already), or when it gains no hold on its path. A swap that costs
+# setup but leaves the worst setup slack at or above zero stays.
 set slower {_SL _L _L _R}
 proc slower_master {master} {
   global slower

@@ -101,7 +101,6 @@ module cfm_lag_file #(
   logic held_q;
   logic held_bank_q;
   logic [7:0] held_word_q;
-  logic [SLOT_BITS-1:0] held_slot_q;
   logic [127:0] held_data0_q;
   logic [127:0] held_data1_q;
   logic held_clk;
@@ -167,9 +166,10 @@ module cfm_lag_file #(
       // result_write & (result_slot == s), decoded at edge 6
       high_write[s] = high_writes[s];
       data_present[s] = (status_write & low_write[s]) | high_write[s];
+      // a write-back slot is released at its write-back edge, also when the
+      // result goes into the write-back register (see Release timing and depth)
       released[s] = (output_release & output_slots[s])
-                  | (writeback_direct & (writeback_slot == SLOT_BITS'(s)))
-                  | (held_q & (held_slot_q == SLOT_BITS'(s)));
+                  | (writeback & (writeback_slot == SLOT_BITS'(s)));
     end
   end
 
@@ -308,7 +308,6 @@ module cfm_lag_file #(
   always_ff @(posedge held_clk) begin
     held_bank_q <= writeback_bank;
     held_word_q <= writeback_word;
-    held_slot_q <= writeback_slot;
     held_data0_q <= result0;
     held_data1_q <= result1;
   end
