@@ -178,6 +178,77 @@ A fault run is meaningful only where the check passes on the clean input. ``faul
 
 Release 1.1 ran the same fault targets on its ECO build (``make faults-filter_bypass`` at its commit). Revision 2 has one database, so the targets above serve it.
 
+Scan chains in CI
+-----------------
+
+The scan shift above runs with sign-off, on the final layout. CI holds the placed database to the chain plan earlier, in the placed part of the floorplan check (``make check-floorplan``, run by ``make ci-place``, and ``make check-floorplan-db`` on a database as it stands). That part already reads ``3_place.odb`` and holds it to the targets of the Jewelry-CFM physical design document, so the chains are one more group of its items. The check takes the number of chains (8) and the largest difference in length (one flop) from the physical design document (Scan), not from the flow settings, and it holds ``scan_chains`` in the settings to the same 8.
+
+Each chain is followed from its ``scan_in`` port. A net is traced through buffers and inverters (``BUF``, ``HB``, ``INV`` and ``CKINV`` cells) to the cell inputs that it reaches, and among these exactly one must be an SI pin or the chain input of a scan-out gate. From an SI pin the chain goes on at the flop's output. A scan-out gate is an ``AND2`` cell that drives a ``scan_out`` port through buffers and an even number of inverters, and whose other input comes from ``scan_en`` in the same way. The chain ends at that gate, which must be the gate of its own ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Passes when
+   * - ``settings scan chains``
+     - ``scan_chains`` in the flow settings is 8
+   * - ``every flop a scan flop``
+     - every sequential cell other than a clock gate or an SRAM has an SI pin
+   * - ``scan chain N, LENGTH flops from scan_in[N] to scan_out[N]``
+     - chain N reaches its own scan-out gate without a dead end, a fork or a flop met before. A failing line gives the number of flops followed and the net where the chain was lost.
+   * - ``scan chains, COUNT of 8 from scan_in to scan_out``
+     - all 8 chains are followed, and the block has 8 ``scan_in`` and 8 ``scan_out`` ports
+   * - ``scan chain lengths SHORTEST to LONGEST flops``
+     - the longest and the shortest chain differ by at most one flop
+   * - ``scan flops on exactly one chain, COUNT of TOTAL``
+     - every scan flop lies on a chain
+   * - ``scan chains end off the input ports``
+     - no chain ends on a flop whose D input comes from an input port through buffers
+   * - ``scan enable of every scan flop on scan_en``
+     - every SE pin comes from ``scan_en`` through buffers and an even number of inverters
+
+On the placed database built from commit ``fc3643d`` the placed part took 3 s, and every chain was followed. The first and last flop and the length of each chain equal those in the chain report of the stitching step.
+
+.. code-block:: text
+
+   pass scan chain 0, 851 flops from scan_in[0] to scan_out[0]
+   pass scan chain 3, 852 flops from scan_in[3] to scan_out[3]
+   pass scan chain 7, 852 flops from scan_in[7] to scan_out[7]
+   pass scan chains, 8 of 8 from scan_in to scan_out
+   pass scan chain lengths 851 to 852 flops
+   pass scan flops on exactly one chain, 6810 of 6810
+
+``make fault-chains`` runs three fault targets in the manner of the fault runs above, with ``CHAINS_DB`` as the placed database (``3_place.odb`` of ``CHECK_FROM`` by default). Each copy is checked with ``make check-floorplan-db``, with the logs under ``build/checks/faults``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Fault
+     - Expected line
+   * - ``fault-chains-seven``
+     - chain 7 is appended to chain 6, and ``scan_out[7]`` is moved to a tie cell, as a flow with 7 chains would leave it
+     - ``FAIL scan chain 7``
+   * - ``fault-chains-stitch``
+     - flip-flop 300 of chain 2 takes its scan input from flip-flop 299 of chain 5
+     - ``FAIL scan chain 2``
+   * - ``fault-chains-setting``
+     - ``scan_chains`` is 7 in a copy of the flow settings
+     - ``FAIL settings scan chains``
+
+On the same database each target saw the check fail. The stitch fault leaves chain 2 at a dead end and chain 5 with a fork, which the check reports separately.
+
+.. code-block:: text
+
+   FAIL scan chain 7: stops after 0 flops, scan_in[7] reaches no scan input and no scan_out gate, scan_out[7] driven by TIELOx1_ASAP7_75t_L fault_scan_out_tie, not an AND2 with scan_en
+   FAIL scan chain lengths 0 to 1703 flops: 851 851 851 852 851 851 1703 0
+   FAIL scan chain 2: stops after 299 flops, u_lag_file.entry0\[1052\]$_DFF_P_ reaches no scan input and no scan_out gate
+   FAIL scan chain 5: forks after 299 flops, u_lag_file.entry1\[1236\]$_DFF_P_ reaches u_lag_file.entry0\[5\]$_DFF_P_/SI, u_lag_file.entry1\[471\]$_DFF_P_/SI
+   FAIL scan flops on exactly one chain, 5706 of 6810: 1104 on no chain: ...
+   FAIL settings scan chains: 7
+
+The check reads connectivity only. Cells are told apart by the names of their masters, the shift itself is not simulated, and the chain order is not compared with the placement. A chain through any cell other than a buffer or an inverter is reported as lost. Later stages add hold buffers to the chains, which only the scan shift of sign-off covers.
+
 Bench monitor
 -------------
 

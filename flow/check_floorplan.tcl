@@ -26,6 +26,8 @@ set utilization_tolerance 0.01
 set aspect_tolerance 0.02
 set target_signal_layers {M2 M7}
 set target_supply_layers {M8 M9}
+set target_scan_chains 8
+set chain_length_tolerance 1
 
 # settings
 result "settings utilization" [near $core_utilization $target_utilization 1e-6] $core_utilization
@@ -35,6 +37,7 @@ result "settings supply-only layers" [expr {$supply_only_layers eq $target_suppl
 result "settings supply pin layer" [expr {$supply_pin_layer in $target_supply_layers}] $supply_pin_layer
 result "settings halo" [expr {[lindex $macro_halo 0] > 0 && [lindex $macro_halo 1] > 0}] $macro_halo
 result "settings orientations" [expr {[lsort $macro_orientations] eq {MY R0}}] $macro_orientations
+result "settings scan chains" [expr {$scan_chains == $target_scan_chains}] $scan_chains
 
 if {$part eq "start"} {
   # starting utilization and shape, from the floorplan before placement
@@ -192,6 +195,198 @@ if {$part eq "start"} {
     }
   }
   result "M8 and M9 carry supplies only" [expr {[llength $stray] == 0}] [lrange $stray 0 5]
+
+  # scan chains, followed from each scan_in pin through the SI pins to its scan_out gate
+  proc repeater {inst} {
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+  }
+  proc inverter {inst} {
+    return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+  }
+  proc signal_pins {inst direction} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} { lappend pins $iterm }
+    }
+    return $pins
+  }
+
+  # the input port or cell output behind a net, through buffers and inverters
+  proc source_of {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName] $inversions] }
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {![repeater $inst]} { return [list cell $inst $inversions] }
+      incr inversions [inverter $inst]
+      set net [[lindex [signal_pins $inst in] 0] getNet]
+    }
+    return [list none "" $inversions]
+  }
+
+  # the cell inputs that a net reaches through buffers and inverters
+  proc loads_of {net} {
+    set loads {}
+    set seen [dict create]
+    set queue [list $net]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[repeater $inst]} {
+          foreach output [signal_pins $inst out] { lappend queue [$output getNet] }
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    return $loads
+  }
+  set enable_nets [dict create]
+  proc from_scan_en {net} {
+    global enable_nets
+    if {![dict exists $enable_nets $net]} {
+      lassign [source_of $net] kind source inversions
+      dict set enable_nets $net [expr {$kind eq "port" && $source eq "scan_en" && $inversions % 2 == 0}]
+    }
+    return [dict get $enable_nets $net]
+  }
+
+  set scan_flops {}
+  set plain_flops {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[$master findMTerm SI] ne "NULL"} {
+      lappend scan_flops $inst
+    } else {
+      lappend plain_flops [$inst getName]
+    }
+  }
+  result "every flop a scan flop" [expr {[llength $plain_flops] == 0}] "[llength $plain_flops] without SI: [lrange $plain_flops 0 5]"
+
+  set scan_in_ports 0
+  set scan_out_ports 0
+  foreach bterm [$block getBTerms] {
+    incr scan_in_ports [regexp {^scan_in\[\d+\]$} [$bterm getName]]
+    incr scan_out_ports [regexp {^scan_out\[\d+\]$} [$bterm getName]]
+  }
+
+  # Each scan_out must come from an AND2 whose other input is scan_en, so
+  # that it stays low in functional operation. The chain input of that gate
+  # ends the chain.
+  set chain_ends [dict create]
+  set gate_problems [dict create]
+  for {set chain 0} {$chain < $target_scan_chains} {incr chain} {
+    set port "scan_out\[$chain\]"
+    set scan_out [$block findBTerm $port]
+    if {$scan_out eq "NULL" || [$scan_out getNet] eq "NULL"} {
+      dict set gate_problems $chain "$port missing or unconnected"
+      continue
+    }
+    lassign [source_of [$scan_out getNet]] kind gate inversions
+    if {$kind ne "cell" || $inversions % 2 || ![regexp {^AND2} [[$gate getMaster] getName]]} {
+      set driver [expr {$kind eq "cell" ? "[[$gate getMaster] getName] [$gate getName]" : "$kind $gate"}]
+      dict set gate_problems $chain "$port driven by $driver, not an AND2 with scan_en"
+      continue
+    }
+    set inputs [signal_pins $gate in]
+    set chain_pins {}
+    foreach pin $inputs {
+      if {![from_scan_en [$pin getNet]]} { lappend chain_pins $pin }
+    }
+    if {[llength $inputs] != 2 || [llength $chain_pins] != 1} {
+      dict set gate_problems $chain "$port gate [$gate getName] has no single input beside scan_en"
+      continue
+    }
+    dict set chain_ends [lindex $chain_pins 0] $chain
+  }
+
+  set chain_of [dict create]
+  set lengths {}
+  set followed 0
+  set port_ends {}
+  for {set chain 0} {$chain < $target_scan_chains} {incr chain} {
+    set members {}
+    set problem ""
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      set problem "scan_in\[$chain\] missing or unconnected"
+    } else {
+      set net [$scan_in getNet]
+      set from "scan_in\[$chain\]"
+    }
+    while {$problem eq ""} {
+      set hops {}
+      foreach iterm [loads_of $net] {
+        if {[dict exists $chain_ends $iterm] || [[$iterm getMTerm] getName] eq "SI"} { lappend hops $iterm }
+      }
+      set count [llength $members]
+      if {[llength $hops] == 0} {
+        set problem "stops after $count flops, $from reaches no scan input and no scan_out gate"
+        break
+      }
+      if {[llength $hops] > 1} {
+        set names [lmap hop $hops { string cat [[$hop getInst] getName] / [[$hop getMTerm] getName] }]
+        set problem "forks after $count flops, $from reaches [join [lrange $names 0 3] {, }]"
+        break
+      }
+      set hop [lindex $hops 0]
+      if {[dict exists $chain_ends $hop]} {
+        set end [dict get $chain_ends $hop]
+        if {$end != $chain} { set problem "ends at scan_out\[$end\] after $count flops" }
+        break
+      }
+      set inst [$hop getInst]
+      if {[dict exists $chain_of $inst]} {
+        set problem "reaches [$inst getName] again after $count flops, already on chain [dict get $chain_of $inst]"
+        break
+      }
+      dict set chain_of $inst $chain
+      lappend members $inst
+      set from [$inst getName]
+      set net [[lindex [signal_pins $inst out] 0] getNet]
+    }
+    lappend lengths [llength $members]
+    if {$problem eq ""} {
+      incr followed
+      result "scan chain $chain, [llength $members] flops from scan_in\[$chain\] to scan_out\[$chain\]" 1
+      set last [lindex $members end]
+      lassign [source_of [[$last findITerm D] getNet]] kind source
+      if {$kind eq "port"} { lappend port_ends "chain $chain ends on [$last getName], which samples $source" }
+    } else {
+      if {[dict exists $gate_problems $chain]} { append problem ", [dict get $gate_problems $chain]" }
+      result "scan chain $chain" 0 $problem
+    }
+  }
+
+  result "scan chains, $followed of $target_scan_chains from scan_in to scan_out" [expr {$followed == $target_scan_chains \
+    && $scan_in_ports == $target_scan_chains && $scan_out_ports == $target_scan_chains}] \
+    "$scan_in_ports scan_in and $scan_out_ports scan_out ports"
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  result "scan chain lengths $shortest to $longest flops" [expr {$longest - $shortest <= $chain_length_tolerance}] $lengths
+  set left_out {}
+  set wrong_enable {}
+  foreach inst $scan_flops {
+    if {![dict exists $chain_of $inst]} { lappend left_out [$inst getName] }
+    if {![from_scan_en [[$inst findITerm SE] getNet]]} { lappend wrong_enable [$inst getName] }
+  }
+  result "scan flops on exactly one chain, [dict size $chain_of] of [llength $scan_flops]" [expr {[llength $left_out] == 0}] \
+    "[llength $left_out] on no chain: [lrange $left_out 0 3]"
+  result "scan chains end off the input ports" [expr {[llength $port_ends] == 0}] [join $port_ends {; }]
+  result "scan enable of every scan flop on scan_en" [expr {[llength $wrong_enable] == 0}] \
+    "[llength $wrong_enable] elsewhere: [lrange $wrong_enable 0 3]"
 }
 
 puts "$failures failed"

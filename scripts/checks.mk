@@ -79,3 +79,24 @@ fault-clock:
 fault-outline:
 	@scripts/plant_fault.sh outline $(OUTLINE_DB) $(FAULT_DIR)/outline.odb
 	$(call expect_failure,check-outline OUTLINE_DB=$(FAULT_DIR)/outline.odb,outline,FAIL outline/die)
+
+# faults for the scan-chain items of the floorplan check in CI, planted in
+# the placed database and in a copy of the flow settings
+CHAINS_DB ?= $(CHECK_FROM)/3_place.odb
+CHAIN_FAULTS := fault-chains-seven fault-chains-stitch fault-chains-setting
+.PHONY: fault-chains $(CHAIN_FAULTS)
+
+fault-chains:
+	@status=0; for fault in $(CHAIN_FAULTS); do $(CHECK_MAKE) $$fault || status=1; done; exit $$status
+
+fault-chains-seven:
+	@scripts/plant_fault.sh chains-seven $(CHAINS_DB) $(FAULT_DIR)/chains-seven.odb
+	$(call expect_failure,check-floorplan-db BUILD_DIR=$(FAULT_DIR)/chains-seven CHECK_DB=$(FAULT_DIR)/chains-seven.odb,chains-seven,FAIL scan chain 7)
+
+fault-chains-stitch:
+	@scripts/plant_fault.sh chains-stitch $(CHAINS_DB) $(FAULT_DIR)/chains-stitch.odb
+	$(call expect_failure,check-floorplan-db BUILD_DIR=$(FAULT_DIR)/chains-stitch CHECK_DB=$(FAULT_DIR)/chains-stitch.odb,chains-stitch,FAIL scan chain 2)
+
+fault-chains-setting:
+	@scripts/plant_fault.sh chains-setting flow/settings.tcl $(FAULT_DIR)/chains-setting.tcl
+	$(call expect_failure,check-floorplan-db BUILD_DIR=$(FAULT_DIR)/chains-setting CHECK_DB=$(CHAINS_DB) CHECK_SETTINGS=$(FAULT_DIR)/chains-setting.tcl,chains-setting,FAIL settings scan chains)

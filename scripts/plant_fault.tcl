@@ -11,6 +11,36 @@ proc port_driver {name} {
   error "no driver on port $name"
 }
 
+# the flops of one scan chain, in shift order, through the buffers and
+# inverters between them
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {$net ne "NULL"} {
+    set next "NULL"
+    set queue [list $net]
+    while {[llength $queue] && $next eq "NULL"} {
+      set queue [lassign $queue search]
+      foreach iterm [$search getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend flops $inst
+          set next [[$inst findITerm QN] getNet]
+          break
+        }
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  if {[llength $flops] < 2} { error "chain $chain has [llength $flops] flops" }
+  return $flops
+}
+
 switch $fault {
   xprop {
     # the out_valid port loses its driver and floats
@@ -49,6 +79,40 @@ switch $fault {
     $target disconnect
     $target connect [[[lindex $chain 397] findITerm QN] getNet]
     puts "fault: [[lindex $chain 399] getName] takes SI from [[lindex $chain 397] getName]"
+  }
+
+  chains-seven {
+    # chain 7 appended to chain 6, and scan_out[7] back on a tie cell as in
+    # the RTL, which is what a flow with 7 chains leaves
+    set sixth [chain_flops 6]
+    set seventh [chain_flops 7]
+    set first [[lindex $seventh 0] findITerm SI]
+    $first disconnect
+    $first connect [[[lindex $sixth end] findITerm QN] getNet]
+    set end_pin [[$block findInst scan_out_gate_6] findITerm A]
+    $end_pin disconnect
+    $end_pin connect [[[lindex $seventh end] findITerm QN] getNet]
+    [[$block findInst scan_out_gate_7] findITerm A] disconnect
+
+    set scan_out [$block findBTerm "scan_out\[7\]"]
+    $scan_out disconnect
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] fault_scan_out_tie]
+    $tie setLocation {*}[[$block findInst scan_out_gate_7] getLocation]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block fault_scan_out_low]
+    [$tie findITerm L] connect $tie_net
+    $scan_out connect $tie_net
+    puts "fault: 7 chains, chain 7 ([llength $seventh] flops) appended to chain 6 ([llength $sixth] flops), scan_out\[7\] tied low"
+  }
+
+  chains-stitch {
+    # flop 300 of chain 2 takes its scan input from flop 299 of chain 5
+    set victim [lindex [chain_flops 2] 299]
+    set source [lindex [chain_flops 5] 298]
+    set si [$victim findITerm SI]
+    $si disconnect
+    $si connect [[$source findITerm QN] getNet]
+    puts "fault: [$victim getName] of chain 2 takes SI from [$source getName] of chain 5"
   }
 
   vt {
