@@ -200,9 +200,9 @@ SIGNOFF ?= signoff
 # one layout, signed off at two speed grades: 1.125 GHz (888 ps) and 1.0625 GHz (941 ps)
 SIGNOFF_CONFIG := signoff/$(DESIGN)_1125.toml
 SIGNOFF_CONFIG_941 := signoff/$(DESIGN).toml
-CI_STEPS := ci-function ci-function-941 ci-monitor ci-units ci-place ci-early
+CI_STEPS := ci-function ci-function-941 ci-monitor ci-rate ci-units ci-place ci-early
 
-.PHONY: ci ci-function ci-function-941 ci-monitor ci-units ci-early $(CI_STEPS)
+.PHONY: ci ci-function ci-function-941 ci-monitor ci-rate ci-units ci-early $(CI_STEPS)
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -212,6 +212,9 @@ ci-function-941:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_941) --only lock,design,bench --out build/signoff/ci-function-941
 
 ci-monitor: check-monitor
+
+# the rate at 12 and 14 register-file entries
+ci-rate: check-rate
 
 # the compound and correlator lanes' own benches, both filter modes
 ci-units:
@@ -231,6 +234,7 @@ ci:
 
 -include scripts/checks.mk
 include scripts/monitor.mk
+include scripts/rate.mk
 include scripts/views.mk
 
 # the whole sign-off: every stage to GDS and the hand-off views, the sign-off

@@ -589,3 +589,48 @@ With the late take the ``workload`` and ``config`` runs fail their exact latency
    FAIL monitor/held/test=limits unexcused 5 held 1566 refused 0 holds 0 drain 0
    FAIL monitor/held/test=forwarding unexcused 119 held 596 refused 66 holds 0 drain 0
    pass fault-monitor-held the check failed with 'FAIL monitor/held/'
+
+Rate check
+----------
+
+The rate check measures pairs per cycle with fewer register-file entries than the default, where the specification lets a final-angle pass issue fewer pairs per cycle (Jewelry-CFM specification, Release timing and depth). The project's testbench cannot be used for this, because its watchdog allows about one edge per pair. ``make check-rate``, defined in the rate fragment of the scripts folder, builds a testbench of its own (``cfm_rate_tb``) with the RTL files of the design description and Verilator (``--binary --timing --assert``), once for each depth, with ``LAG_ENTRIES`` set by ``-G``. The models are those of the bench monitor, a copy of the kit's SRAM models with a plain write and the latch model of the clock gate. A build takes about 10 s on three cores and each run less than a second, so the check takes about 25 s, or 1 s when both builds are reused. CI runs it as the step ``ci-rate``.
+
+The testbench resets the engine, writes registers 0 to 5 with the filter on, and sends whole tiles with ``in_valid`` and ``out_ready`` high in every cycle. The rate is the number of sample beats divided by the number of edges from the first to the last sample beat accepted, both included. An item fails unless every sample beat is accepted, one result beat leaves for each pair of the final frame of each tile, in pair order and with the last-pair flag set on pair P-1, six status beats leave without an error bit, and the last of them shows the intended angle count, ensemble length, tile size and filter mode. A missing tool, a failed build, a time-out of the testbench or of the run (120 s) and output that cannot be read fail the item. ``RATE_ITEMS`` keeps the named items only, and ``RATE_RTL`` names a folder that replaces the one of the RTL files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Entries
+     - Stream
+     - Least rate
+     - Derived edges
+     - Measured rate
+   * - ``rate/14/workload``
+     - 14
+     - 3 tiles of 1,024 pixels, 8 angles and 16 frames
+     - 0.982
+     - 199,893
+     - 0.98357
+   * - ``rate/14/tile16``
+     - 14
+     - 3 tiles of 16 pixels, 1 angle and 16 frames
+     - 0.875
+     - 437
+     - 0.87872
+   * - ``rate/12/workload``
+     - 12
+     - as ``rate/14/workload``
+     - 0.960
+     - 204,512
+     - 0.96135
+
+The least rates are the specification's figures, 0.982 and 0.960 on the workload and 7 pairs in 8 cycles (0.875) for a stream in which every pass is at the final angle. The derived edge counts are printed beside the measured ones and are not judged. With 7 slots a write-back slot comes round at I+7, the edge of its release, and is allocated again at I+8, so a pass of 512 pairs at the final angle of frames 0 to 14 is issued in groups of 7 with one stall between groups, 73 stalls in all. The final frame takes result slots, which the packer frees at I+6, and its pass does not stall. A tile therefore takes 65,536 + 15 x 73 = 66,631 edges, and runs of 1 to 4 and 32 tiles take exactly 66,631 edges a tile, so 3 tiles give the rate of a long stream. The specification's 0.982 (56/57) charges every final-angle pass, the final frame's included, with one stall in 8 cycles and is a lower bound. With 6 slots each group of 6 is followed by two stalls in a write-back pass and one in the result pass, 15 x 170 + 85 = 2,635 stalls a tile, for 68,171 edges a tile and 68,171 T - 1 edges over T tiles. The last sample beat waits behind a stall one edge longer in the input buffer than the first one waits. In the 16-pixel stream every pass is at the final angle. A tile takes 146 edges (128 x 8/7 = 146.3 with one stall in every 8 cycles), and 3 tiles take 437 edges, again one edge short for the same reason.
+
+``make fault-rate`` copies the RTL, applies the patch in the rate folder and passes only if the check then fails with ``FAIL rate/14/workload pairs_per_cycle``. The patch restores the earlier register file, which released a write-back slot whose result waited in the write-back register only when that register wrote the lag bank, one edge late. With 14 entries the final-angle passes of frames 1 to 14 then settle into 7 pairs every 9 cycles, 145 stalls in a pass of 512 pairs instead of 73, while frame 0 reads no lag bank and its write-backs never wait. The 16-pixel stream falls to 0.787. The 12-entry item is not affected, because with 6 slots no write-back waits on the workload.
+
+.. code-block:: text
+
+   FAIL rate/14/workload pairs_per_cycle 0.96891 least 0.982 samples 196608 cycles 202917 derived 199893 results 1536 entries 14 tiles 3 pixels 1024 angles 8 frames 16 seconds 0.4
+   FAIL rate/14/tile16 pairs_per_cycle 0.78689 least 0.875 samples 384 cycles 488 derived 437 results 24 entries 14 tiles 3 pixels 16 angles 1 frames 16 seconds 0.0
+   pass fault-rate the check failed with 'FAIL rate/14/workload pairs_per_cycle'
