@@ -33,3 +33,37 @@ fault-rate:
 	else \
 	  echo "FAIL fault-rate the check failed without 'FAIL rate/14/workload pairs_per_cycle', see $(RATE_DIR)/faults/rate.log"; exit 1; \
 	fi
+
+COMPARE_BUILD ?= $(RATE_DIR)/compare
+COMPARE_LOG ?= $(COMPARE_BUILD)/check.log
+COMPARE_PATCH ?= tests/rate/release_late.patch
+COMPARE_DEPTHS ?= 12 14 16 18 20
+COMPARE_STREAMS ?=
+COMPARE_JOBS ?= 4
+
+.PHONY: compare-release fault-compare-release
+
+# port traces of the register file with and without the late release of a
+# held write-back slot, the old side being a patched copy of the RTL
+compare-release:
+	@rm -rf $(COMPARE_BUILD)/old_rtl && mkdir -p $(COMPARE_BUILD)/old_rtl
+	@cp $(RATE_SRC)/*.sv $(COMPARE_BUILD)/old_rtl/
+	@patch -s -d $(COMPARE_BUILD)/old_rtl < $(COMPARE_PATCH)
+	@scripts/run_check.sh compare $(COMPARE_LOG) $(RATE_PYTHON) tests/rate/run_compare.py \
+	  --build $(COMPARE_BUILD) --design $(RATE_DESIGN) --old $(COMPARE_BUILD)/old_rtl --new "$(RATE_RTL)" \
+	  --depths "$(COMPARE_DEPTHS)" --only "$(COMPARE_STREAMS)" --jobs $(COMPARE_JOBS)
+
+# The old side becomes a copy whose packer takes a result one edge late. At
+# 20 entries the traces must then differ.
+fault-compare-release:
+	@mkdir -p $(RATE_DIR)/faults
+	@if $(RATE_MAKE) compare-release COMPARE_PATCH=tests/monitor/packer_take_late.patch COMPARE_DEPTHS=20 \
+	  COMPARE_BUILD=$(RATE_DIR)/faults/compare > $(RATE_DIR)/faults/compare.log 2>&1; then \
+	  cat $(RATE_DIR)/faults/compare.log; echo "FAIL fault-compare-release the comparison passed on the bad input"; exit 1; \
+	fi; \
+	grep "^FAIL" $(RATE_DIR)/faults/compare.log; \
+	if grep -q "^FAIL compare/20/workload traces differ " $(RATE_DIR)/faults/compare.log; then \
+	  echo "pass fault-compare-release the comparison failed with 'FAIL compare/20/workload traces differ'"; \
+	else \
+	  echo "FAIL fault-compare-release the comparison failed without 'FAIL compare/20/workload traces differ', see $(RATE_DIR)/faults/compare.log"; exit 1; \
+	fi
