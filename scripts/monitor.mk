@@ -15,7 +15,8 @@ MONITOR_LAG_CUT ?= 7
 monitor_comma := ,
 
 .PHONY: check-monitor fault-monitor fault-monitor-bound fault-monitor-compound fault-monitor-cover \
-  fault-monitor-compound-limit fault-monitor-lag-limit fault-monitor-never fault-monitor-held
+  fault-monitor-next fault-monitor-compound-limit fault-monitor-lag-limit fault-monitor-never fault-monitor-wait \
+  fault-monitor-held
 
 # the bench of the design description with the monitor bound into the design, every run
 check-monitor:
@@ -40,8 +41,9 @@ define monitor_expect_failure
 endef
 
 fault-monitor:
-	@status=0; for fault in fault-monitor-bound fault-monitor-compound fault-monitor-cover \
-	  fault-monitor-compound-limit fault-monitor-lag-limit fault-monitor-never fault-monitor-held; do $(MONITOR_MAKE) $$fault || status=1; done; \
+	@status=0; for fault in fault-monitor-bound fault-monitor-compound fault-monitor-cover fault-monitor-next \
+	  fault-monitor-compound-limit fault-monitor-lag-limit fault-monitor-never fault-monitor-wait fault-monitor-held; do \
+	  $(MONITOR_MAKE) $$fault || status=1; done; \
 	  exit $$status
 
 # a copy of the RTL with the lag write-back registered once more
@@ -66,6 +68,14 @@ fault-monitor-cover:
 	$(call monitor_expect_failure,check-monitor MONITOR_LOG=$(MONITOR_DIR)/faults/cover.check.log \
 	  MONITOR_RUNS="test=random$(monitor_comma)seed=1 test=random$(monitor_comma)seed=2 test=random$(monitor_comma)seed=3",monitor-cover,FAIL monitor/cover/W2-R0/same)
 
+# Every run but forwarding, config and bypass, the only runs whose 8-pixel
+# tiles make a read in the cycle after the write. The reset run still makes
+# same-cycle reads.
+fault-monitor-next:
+	$(call monitor_expect_failure,check-monitor MONITOR_LOG=$(MONITOR_DIR)/faults/next.check.log \
+	  MONITOR_RUNS="test=workload test=random$(monitor_comma)seed=1 test=random$(monitor_comma)seed=2 \
+	  test=random$(monitor_comma)seed=3 test=limits test=reset test=backpressure",monitor-next,FAIL monitor/cover/W2-R0/next)
+
 # each bound cut by one, on the clean RTL and every run
 fault-monitor-compound-limit:
 	$(call monitor_expect_failure,check-monitor MONITOR_COMPOUND_LIMIT=$(MONITOR_COMPOUND_CUT) \
@@ -75,14 +85,24 @@ fault-monitor-lag-limit:
 	$(call monitor_expect_failure,check-monitor MONITOR_LAG_LIMIT=$(MONITOR_LAG_CUT) \
 	  MONITOR_LOG=$(MONITOR_DIR)/faults/lag-limit.check.log,monitor-lag-limit,FAIL monitor/lag/)
 
-# A copy of the RTL with 16 entries, where a slot can come round before its
-# write-back and a fill can meet a stored read of its slot.
+# A copy of the RTL with 16 entries, where the next occupant of a slot can
+# fill it at the edge of the last hit's operand read. A slot comes round at
+# I+8 there, after its release at the write-back edge I+7, so no slot wait
+# is expected.
 fault-monitor-never:
 	@rm -rf $(MONITOR_DIR)/faults/never_rtl && mkdir -p $(MONITOR_DIR)/faults/never_rtl
 	@cp $(MONITOR_SRC)/*.sv $(MONITOR_DIR)/faults/never_rtl/
 	@patch -s -d $(MONITOR_DIR)/faults/never_rtl < tests/monitor/lag_entries_16.patch
 	$(call monitor_expect_failure,check-monitor MONITOR_RTL=$(MONITOR_DIR)/faults/never_rtl \
-	  MONITOR_BUILD=$(MONITOR_DIR)/faults/never,monitor-never,FAIL monitor/never/slot-wait)
+	  MONITOR_BUILD=$(MONITOR_DIR)/faults/never,monitor-never,FAIL monitor/never/fill-meets-read)
+
+# a copy of the RTL with 14 entries, where a write-back slot comes round at its release edge
+fault-monitor-wait:
+	@rm -rf $(MONITOR_DIR)/faults/wait_rtl && mkdir -p $(MONITOR_DIR)/faults/wait_rtl
+	@cp $(MONITOR_SRC)/*.sv $(MONITOR_DIR)/faults/wait_rtl/
+	@patch -s -d $(MONITOR_DIR)/faults/wait_rtl < tests/monitor/lag_entries_14.patch
+	$(call monitor_expect_failure,check-monitor MONITOR_RTL=$(MONITOR_DIR)/faults/wait_rtl \
+	  MONITOR_BUILD=$(MONITOR_DIR)/faults/wait,monitor-wait,FAIL monitor/never/slot-wait)
 
 # a copy of the RTL whose packer takes a result one edge after it is written
 fault-monitor-held:

@@ -55,7 +55,8 @@ module cfm_monitor #(
   localparam int SLOT_WRITEBACK = 0;
   localparam int SLOT_STATUS = 2;
   localparam int SAME = 0;
-  localparam int STORED = 1;
+  localparam int NEXT = 1;
+  localparam int LATER = 2;
 
   // without backpressure the packer takes a result or status slot at most this many edges after allocation
   localparam int TAKE_LIMIT = 6;
@@ -79,10 +80,15 @@ module cfm_monitor #(
     int word;
   } read_t;
 
-  // write ports W0 to W3 against read ports R0 to R3
-  longint pair_count[4][4][2];
+  // write ports W0 to W3 against read ports R0 to R3, by edges from write to read
+  longint pair_count[4][4][3];
+  longint tile8_count[4][4][3];
   int last_low[SLOTS];
   int last_high[SLOTS];
+  longint last_low_at[SLOTS];
+  longint last_high_at[SLOTS];
+  bit last_low_tile8[SLOTS];
+  bit last_high_tile8[SLOTS];
 
   accept_t accepted[$];
   sample_t compound_pending[2][$];
@@ -95,10 +101,13 @@ module cfm_monitor #(
   longint released_at[SLOTS];
   int released_kind[SLOTS];
   longint stored_read_at[SLOTS];
+  bit slot_tile8[SLOTS];
+
+  // bit k is set when the issue k edges back was made with 8-pixel tiles
+  bit [7:0] issue_tile8 = '0;
 
   bit started = 1'b0;
   longint edge_number = 0;
-  longint tile8_issues = 0;
 
   // output backpressure and its drain
   bit refused;
@@ -139,9 +148,14 @@ module cfm_monitor #(
   longint port_errors = 0;
   longint status_r3_dropped = 0;
 
-  function automatic void count_stored(int writer, int reader);
-    if (writer < 0) port_errors++;
-    else pair_count[writer][reader][STORED]++;
+  function automatic void count_read(int writer, int reader, longint delay, bit tile8);
+    automatic int bin = delay == 0 ? SAME : (delay == 1 ? NEXT : LATER);
+    if (writer < 0 || delay < 0) begin
+      port_errors++;
+    end else begin
+      pair_count[writer][reader][bin]++;
+      if (tile8) tile8_count[writer][reader][bin]++;
+    end
   endfunction
 
   function automatic void forget_slots();
@@ -152,7 +166,9 @@ module cfm_monitor #(
       released_at[s] = -1;
       released_kind[s] = -1;
       stored_read_at[s] = -1;
+      slot_tile8[s] = 1'b0;
     end
+    issue_tile8 = '0;
     last_take = -1;
     last_take_held = 1'b0;
   endfunction
@@ -160,6 +176,8 @@ module cfm_monitor #(
   initial begin
     foreach (last_low[s]) last_low[s] = -1;
     foreach (last_high[s]) last_high[s] = -1;
+    foreach (last_low_at[s]) last_low_at[s] = -1;
+    foreach (last_high_at[s]) last_high_at[s] = -1;
     forget_slots();
   end
 
@@ -168,6 +186,7 @@ module cfm_monitor #(
 
     if (started) begin
       edge_number++;
+      issue_tile8 = {issue_tile8[6:0], issue && tile_size == 11'd8};
 
       // a beat refused at the output port is backpressure, and the head beat is held by it (or by the drain
       // after it) when it waits only for a result or status slot that the packer has kept past TAKE_LIMIT
@@ -223,7 +242,6 @@ module cfm_monitor #(
           end
           if (sample_issue && angle_last) compound_final++;
         end
-        if (sample_issue && tile_size == 11'd8) tile8_issues++;
       end
 
       if (in_valid && in_ready) accepted.push_back('{edge_number, refused_holds, drain_holds, int'(in_data[63:62])});
@@ -257,14 +275,14 @@ module cfm_monitor #(
       if (operand_load && !frame_first) begin
         if (operand_forward) begin
           if (!(result_write && operand_slots[result_slot])) port_errors++;
-          pair_count[2][0][SAME]++;
-          pair_count[3][1][SAME]++;
+          count_read(2, 0, 0, issue_tile8[2] && issue_tile8[6]);
+          count_read(3, 1, 0, issue_tile8[2] && issue_tile8[6]);
         end else begin
           if ($countones(operand_slots) != 1) port_errors++;
           for (int s = 0; s < SLOTS; s++) begin
             if (operand_slots[s]) begin
-              count_stored(last_low[s], 0);
-              count_stored(last_high[s], 1);
+              count_read(last_low[s], 0, edge_number - last_low_at[s], issue_tile8[2] && last_low_tile8[s]);
+              count_read(last_high[s], 1, edge_number - last_high_at[s], issue_tile8[2] && last_high_tile8[s]);
               if (result_write && int'(result_slot) == s) port_errors++;
               stored_read_at[s] = edge_number;
             end
@@ -276,14 +294,17 @@ module cfm_monitor #(
       if (head_release) begin
         if ($countones(head_slots) != 1) port_errors++;
         if (result_write && (head_slots[result_slot])) begin
-          pair_count[2][2][SAME]++;
-          pair_count[3][3][SAME]++;
+          count_read(2, 2, 0, slot_tile8[result_slot] && issue_tile8[6]);
+          count_read(3, 3, 0, slot_tile8[result_slot] && issue_tile8[6]);
         end else begin
           for (int s = 0; s < SLOTS; s++) begin
             if (head_slots[s]) begin
-              count_stored(last_low[s], 2);
-              if (head_kind == 2'(SLOT_STATUS)) status_r3_dropped++;
-              else count_stored(last_high[s], 3);
+              count_read(last_low[s], 2, edge_number - last_low_at[s], slot_tile8[s] && last_low_tile8[s]);
+              if (head_kind == 2'(SLOT_STATUS)) begin
+                status_r3_dropped++;
+              end else begin
+                count_read(last_high[s], 3, edge_number - last_high_at[s], slot_tile8[s] && last_high_tile8[s]);
+              end
             end
           end
         end
@@ -314,10 +335,18 @@ module cfm_monitor #(
         end
         last_low[fill_slot] = 0;
         last_high[fill_slot] = 1;
+        last_low_at[fill_slot] = edge_number;
+        last_high_at[fill_slot] = edge_number;
+        last_low_tile8[fill_slot] = issue_tile8[1];
+        last_high_tile8[fill_slot] = issue_tile8[1];
       end
       if (result_write) begin
         last_low[result_slot] = 2;
         last_high[result_slot] = 3;
+        last_low_at[result_slot] = edge_number;
+        last_high_at[result_slot] = edge_number;
+        last_low_tile8[result_slot] = issue_tile8[6];
+        last_high_tile8[result_slot] = issue_tile8[6];
       end
 
       // slot release and allocation
@@ -333,6 +362,7 @@ module cfm_monitor #(
           if (writeback_slack < 0 || slack < writeback_slack) writeback_slack = slack;
         end
         allocated_at[allocate_slot] = edge_number;
+        slot_tile8[allocate_slot] = issue_tile8[0];
         slot_kind[allocate_slot] = int'(allocate_kind);
         refused_at_allocation[allocate_slot] = refused_edges;
       end
@@ -361,12 +391,14 @@ module cfm_monitor #(
     automatic longint lag_lost = 0;
     foreach (lag_pending[m]) lag_lost += longint'(lag_pending[m].size());
 
-    $display("monitor tile8 %0d", tile8_issues);
     for (int w = 0; w < 4; w++)
       for (int r = 0; r < 4; r++)
-        if (w % 2 == r % 2)
-          $display("monitor pair W%0d R%0d same %0d stored %0d", w, r, pair_count[w][r][SAME],
-                   pair_count[w][r][STORED]);
+        if (w % 2 == r % 2) begin
+          $display("monitor pair W%0d R%0d same %0d next %0d later %0d", w, r, pair_count[w][r][SAME],
+                   pair_count[w][r][NEXT], pair_count[w][r][LATER]);
+          $display("monitor pair8 W%0d R%0d same %0d next %0d later %0d", w, r, tile8_count[w][r][SAME],
+                   tile8_count[w][r][NEXT], tile8_count[w][r][LATER]);
+        end
     $display("monitor compound samples %0d max %0d max_at %0d drains %0d drains_at %0d raw %0d clean %0d clean_max %0d lost %0d unexpected %0d final %0d dropped %0d",
              compound_samples, compound_judged_max, compound_judged_at, compound_drains_max, compound_drains_at,
              compound_raw_max, compound_clean, compound_clean_max, compound_lost, compound_unexpected,

@@ -16,36 +16,52 @@ MACROS = ("fakeram_256x64", "fakeram_256x128")
 
 COMPOUND_LIMIT = 6
 LAG_LIMIT = 8
-TILE_PIXELS = 8
 
 # (count, item, closest approach, reason it never occurs with 10 slots)
 NEVER = [
     ("waits", "slot-wait", "writeback_slack",
-     "a slot comes round 10 allocations later, after its write-back (I+8 at the latest) and, without "
-     "backpressure, after its packer take (I+6 at the latest)"),
+     "a slot comes round 10 allocations later, at I+10 or later, after the release of a write-back slot at its "
+     "write-back edge I+7 and, without backpressure, after the packer take of a result or status slot by I+6"),
     ("fill_meets_read", "fill-meets-read", "fill_margin",
      "the last hit on a slot allocated at I reads it at I+9, and its next occupant fills it at I+11 at the earliest"),
 ]
 
-# (write port, read port, case): reachable, or the reason it never occurs
+# (write port, read port, edges from write to read): reachable, or the reason it never occurs, in edges of the
+# pipeline table. The requirement asks for same-cycle and back-to-back reads, so a reachable "later" case is
+# counted and not required.
+NO_FILL_FORWARD = "W0 and W1 have no forward path, and the fill lands at edge 2, one edge before the operand read"
+FILL_REWRITTEN = ("a miss reads its own fill one edge after it, and a hit reads a slot that W2 and W3 rewrote at "
+                  "edge 7 of the previous issue, after its fill")
+RESULT_ONLY_R3 = ("the packer reads R3 for result beats only, and a result slot is ready only once W3 writes it "
+                  "at edge 7, after its fill at edge 2")
 CASES = [
     ("W2", "R0", "same", None),
-    ("W2", "R0", "stored", None),
+    ("W2", "R0", "next", None),
+    ("W2", "R0", "later", None),
     ("W3", "R1", "same", None),
-    ("W3", "R1", "stored", None),
+    ("W3", "R1", "next", None),
+    ("W3", "R1", "later", None),
     ("W2", "R2", "same", None),
-    ("W2", "R2", "stored", None),
+    ("W2", "R2", "next", None),
+    ("W2", "R2", "later", None),
     ("W3", "R3", "same", None),
-    ("W3", "R3", "stored", None),
-    ("W0", "R0", "stored", None),
-    ("W1", "R1", "stored", None),
-    ("W0", "R2", "stored", None),
-    ("W0", "R0", "same", "no forward path from W0 and W1, the fill lands at edge 2 and the operand is read at edge 3"),
-    ("W1", "R1", "same", "no forward path from W0 and W1, the fill lands at edge 2 and the operand is read at edge 3"),
-    ("W0", "R2", "same", "no forward path from W0, the status word lands at edge 2 and the packer reads at edge 3 or later"),
-    ("W1", "R3", "same", "no forward path from W1"),
-    ("W1", "R3", "stored", "the packer drops R3 on a status beat, and a result slot's fill is overwritten by W3 before it is ready"),
+    ("W3", "R3", "next", None),
+    ("W3", "R3", "later", None),
+    ("W0", "R0", "same", NO_FILL_FORWARD),
+    ("W0", "R0", "next", None),
+    ("W0", "R0", "later", FILL_REWRITTEN),
+    ("W1", "R1", "same", NO_FILL_FORWARD),
+    ("W1", "R1", "next", None),
+    ("W1", "R1", "later", FILL_REWRITTEN),
+    ("W0", "R2", "same", "W0 has no forward path, and a status word makes its slot ready at edge 2, so the packer "
+                         "takes the slot at edge 3 at the earliest"),
+    ("W0", "R2", "next", None),
+    ("W0", "R2", "later", None),
+    ("W1", "R3", "same", "W1 has no forward path"),
+    ("W1", "R3", "next", RESULT_ONLY_R3),
+    ("W1", "R3", "later", RESULT_ONLY_R3),
 ]
+REQUIRED = ("same", "next")
 
 failed = False
 
@@ -72,29 +88,27 @@ def parse_counts(line):
 
 
 def read_monitor(log):
-    figures = {"pairs": {}}
+    figures = {"pair": {}, "pair8": {}}
     for line in log.splitlines():
         if not line.startswith("monitor "):
             continue
         words = line.split()
-        if words[1] == "tile8":
-            figures["tile8"] = int(words[2])
-        elif words[1] == "pair":
+        if words[1] in ("pair", "pair8"):
             write, read = words[2], words[3]
-            counts = parse_counts(" ".join(words[4:]))
-            figures["pairs"][f"{write}-{read}"] = counts
+            figures[words[1]][f"{write}-{read}"] = parse_counts(" ".join(words[4:]))
         elif words[1] in ("compound", "lag", "slots", "ports"):
             figures[words[1]] = parse_counts(" ".join(words[2:]))
     return figures
 
 
 def check_figures(figures):
-    for key in ("tile8", "compound", "lag", "slots", "ports"):
+    for key in ("compound", "lag", "slots", "ports"):
         if key not in figures:
             return f"no '{key}' line"
     for write, read, case, _ in CASES:
-        if case not in figures["pairs"].get(f"{write}-{read}", {}):
-            return f"no count of {write}-{read} {case}"
+        for line in ("pair", "pair8"):
+            if case not in figures[line].get(f"{write}-{read}", {}):
+                return f"no {line} count of {write}-{read} {case}"
     wanted = {
         "compound": ("samples", "max", "max_at", "drains", "drains_at", "raw", "clean", "clean_max", "lost",
                      "unexpected", "final"),
@@ -276,22 +290,26 @@ def main():
 
     # forwarding pairs
     for name, figures in results.items():
-        print(f"count {name} tile8 {figures['tile8']}")
         for write, read, case, _ in CASES:
-            print(f"count {name} {write}-{read} {case} {figures['pairs'][f'{write}-{read}'][case]}")
-    small = [name for name, figures in results.items() if figures["tile8"] > 0]
+            pair = f"{write}-{read}"
+            print(f"count {name} {pair} {case} {figures['pair'][pair][case]} tile8 {figures['pair8'][pair][case]}")
     if len(results) != len(runs):
         report(False, "monitor/cover", "not every run was counted")
-    elif not small:
-        report(False, "monitor/cover", f"no run uses {TILE_PIXELS}-pixel tiles")
     for write, read, case, reason in CASES:
-        total = sum(results[name]["pairs"][f"{write}-{read}"][case] for name in small)
-        item = f"monitor/cover/{write}-{read}/{case}"
-        if reason is None:
-            report(total > 0, item, f"{total} over {' '.join(small) or 'no run'}")
+        pair = f"{write}-{read}"
+        item = f"monitor/cover/{pair}/{case}"
+        every = sum(figures["pair"][pair][case] for figures in results.values())
+        small = {name: figures["pair8"][pair][case] for name, figures in results.items()
+                 if figures["pair8"][pair][case] > 0}
+        total = sum(small.values())
+        runs_hit = ", ".join(f"{name} {count}" for name, count in small.items()) or "no run"
+        text = f"{total} with 8-pixel tiles ({runs_hit}), {every} with any tile size"
+        if reason is not None:
+            report(bool(results) and every == 0, item, f"{every} over every run, never: {reason}")
+        elif case in REQUIRED:
+            report(total > 0, item, text)
         else:
-            every = sum(figures["pairs"][f"{write}-{read}"][case] for figures in results.values())
-            report(every == 0, item, f"{every} over every run, never: {reason}")
+            print(f"note: {item} {text}, counted only")
 
     return 1 if failed else 0
 
