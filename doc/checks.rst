@@ -254,7 +254,7 @@ Bench monitor
 
 The bench monitor measures the register-file forwarding and the two bank loops of the RTL while the project's own testbench runs. It is not one of the five checks above. It reads the sources named in a design description (``design.json`` by default) rather than a flow build, and it is run alone with ``make check-monitor``, defined in the monitor fragment of the scripts folder. The testbench and the RTL are used unchanged. A monitor module is bound into ``jewelry_cfm`` with ``bind`` and reads only signals of the design, because the sign-off bench may not reach inside the design.
 
-The check builds the bench top (``cfm_tb``), the reference model and the RTL files of the design description with Verilator (``--binary --timing --assert``), so the schedule assertions of the RTL are live as well. It then runs every plusargs entry of the description's bench, with the clock period of the description (``+period_ns=0.941``) added last. Two models are supplied for the build. The kit's SRAM model ORs each write into the old word, so a copy with a plain write is made under ``build/monitor``. The kit's clock-gate cell has no model that Verilator can read, so a latch model of ``ICGx1_ASAP7_75t_L`` is used. The build takes 170 to 220 s on two cores, depending on the load of the machine, and the nine runs together about 1.5 s. The build is reused while the sources and the command are unchanged, so a repeated check takes a few seconds. ``make fault-monitor`` builds four faulty copies and takes about 13 minutes.
+The check builds the bench top (``cfm_tb``), the reference model and the RTL files of the design description with Verilator (``--binary --timing --assert``), so the schedule assertions of the RTL are live as well. It then runs every plusargs entry of the description's bench, with the clock period of the description (``+period_ns=0.941``) added last. Two models are supplied for the build. The kit's SRAM model ORs each write into the old word, so a copy with a plain write is made under ``build/monitor``. The kit's clock-gate cell has no model that Verilator can read, so a latch model of ``ICGx1_ASAP7_75t_L`` is used. The build takes 170 to 220 s on two cores, depending on the load of the machine, and the nine runs together about 1.5 s. The build is reused while the sources and the command are unchanged, so a repeated check takes a few seconds. ``make fault-monitor`` builds five faulty copies, so it takes about five times as long as the build.
 
 .. list-table::
    :header-rows: 1
@@ -310,14 +310,14 @@ Every read at the pins of a lag macro for a pair below the final frame is matche
 Hazards ruled out by the depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two cases that the specification allows at smaller depths cannot occur with 20 entries, and the monitor counts them so that an occurrence fails the check. A slot wait is the ingredient of the 6-cycle case of Compound banks, and a fill or status word written into a slot at the edge of a stored operand read of that slot is the case of Release timing and depth. The monitor also prints how close each came. The slack of a write-back slot is the number of edges from its release to the next allocation of the slot, and the margin of a fill is the number of edges from the last stored operand read of the slot to the fill. The derivation gives a slack of at least 2 (release at I+8, next allocation at I+10) and a margin of at least 2 (read at I+9, fill at I+11).
+Two cases that the specification allows at smaller depths cannot occur with 20 entries, and the monitor counts them so that an occurrence fails the check. A slot wait is the ingredient of the 6-cycle case of Compound banks, and a fill or status word written into a slot at the edge of a stored operand read of that slot is the case of Release timing and depth. The monitor also prints how close each came. The slack of a write-back slot is the number of edges from its release to the next allocation of the slot, and the margin of a fill is the number of edges from the last stored operand read of the slot to the fill. The derivation gives a slack of at least 3 (release at the write-back edge I+7, next allocation at I+10) and a margin of at least 2 (read at I+9, fill at I+11).
 
 Forwarding pairs
 ~~~~~~~~~~~~~~~~
 
 The stored path of the register file connects entry 2s, written through W0 and W2, to R0 and R2, and entry 2s+1, written through W1 and W3, to R1 and R3. The forward paths are the operand select of the register file (W2 to R0 and W3 to R1 while ``operand_forward`` is high) and the forward select of the packer (W2 to R2 and W3 to R3 while the head slot is being written). A status word writes entry 2s+1 through W1 as well as entry 2s through W0.
 
-An R0 and R1 read is an operand load of a pair above frame 0. An R2 read is every take of the packer, and an R3 read a take of a result beat, since the packer drops R3 for a status beat. A read is counted as forwarded when its slot is written through the forward path at the same edge. Otherwise it is counted as stored against the port that last wrote the entry. The specification (Hit and forwarding) gives the cases that never occur and the reason.
+An R0 and R1 read is an operand load of a pair above frame 0. An R2 read is every take of the packer, and an R3 read a take of a result beat, since the packer drops R3 for a status beat. A read is counted in the same-cycle case (``same``) when its slot is written through the forward path at the same edge. Otherwise it is counted against the port that last wrote the entry, in the next-cycle case (``next``) when that write was made at the edge before the read, and in the later case (``later``) when it was made two or more edges before. Each read is counted over every tile size, and again over 8-pixel tiles when both the read and the write that it reads belong to an 8-pixel tile. A read or write belongs to the tile of the beat whose issue made it, and a status word is taken with the tile size set at its issue. The specification (Hit and forwarding) gives the condition of each case and the reason for each case that never occurs. The requirement asks for same-cycle and next-cycle reads, so a reachable later case is counted and printed, not required.
 
 .. list-table::
    :header-rows: 1
@@ -341,72 +341,72 @@ An R0 and R1 read is an operand load of a pair above frame 0. An R2 read is ever
    * - ``monitor/never/fill-meets-read``
      - no fill or status word at the edge of a stored operand read of its slot in any run
    * - ``monitor/cover/WN-RM/CASE``
-     - a reachable case has a nonzero count summed over the runs that issue a sample with 8-pixel tiles, and a case that never occurs has a zero count in every run
+     - a reachable same-cycle or next-cycle case has a nonzero count over 8-pixel tiles, summed over the runs, and a case that never occurs has a zero count over every tile size in every run
 
-Each run also prints its counts as lines of the form ``count RUN WN-RM CASE COUNT``, with ``same`` for forwarded and ``stored`` for the other case, ``count RUN tile8 ISSUES`` for its sample issues with 8-pixel tiles, and ``count RUN slot-wait COUNT`` and ``count RUN fill-meets-read COUNT`` for the two hazards. Lines starting with ``note: largest compound figure`` give the largest judged, with-drains and raw compound figures, the run and, for the first two, the acceptance edge of the sample. The check fails if a count or a figure cannot be read from a run.
+Each run also prints its counts as lines of the form ``count RUN WN-RM CASE COUNT tile8 COUNT8``, with CASE one of ``same``, ``next`` and ``later``, COUNT over every tile size and COUNT8 over 8-pixel tiles, and ``count RUN slot-wait COUNT`` and ``count RUN fill-meets-read COUNT`` for the two hazards. A reachable later case is reported on a line of the form ``note: monitor/cover/WN-RM/later``. Lines starting with ``note: largest compound figure`` give the largest judged, with-drains and raw compound figures, the run and, for the first two, the acceptance edge of the sample. The check fails if a count or a figure cannot be read from a run.
 
 Results
 ~~~~~~~
 
-The figures below are from ``make check-monitor`` on the working tree of commit ``a2bd26d`` with the monitor changes of release 1.1 (monitor files, monitor fragment and documents, RTL and testbench unchanged). The counts and the lag latencies are those of release 1.0, from commit ``4576365`` and the release run ``full7`` (commit ``d7e1b59``). Five runs issue samples with 8-pixel tiles: ``random,seed=1``, ``forwarding``, ``config``, ``reset`` and ``backpressure``. Every reachable case has a nonzero count over them, and every case that never occurs has a zero count in all nine runs. The counts of the forwarding run are these.
+The figures below are from ``make check-monitor`` on the RTL of commit ``fc3643d`` with the monitor of commit ``0d6c056``. The RTL and monitor have not changed since. Every same-cycle and next-cycle case that can occur has a nonzero count over 8-pixel tiles, summed over the ten runs, and every case that never occurs has a zero count over every tile size in every run. The 8-pixel counts come from the ``forwarding``, ``config`` and ``bypass`` runs for every next-cycle case of W2 and W3, and from those and the ``reset`` run for the same-cycle cases.
 
 .. list-table::
    :header-rows: 1
 
    * - Write port
      - Read port
-     - Same cycle
-     - Stored
-     - Same cycle, 8-pixel runs
-     - Stored, 8-pixel runs
+     - Same cycle, 8-pixel tiles
+     - Next cycle, 8-pixel tiles
+     - Later, 8-pixel tiles
+     - Same, next and later, any tile size
    * - W2
      - R0
-     - 344
-     - 1,196
-     - 407
-     - 1,562
+     - 1,149
+     - 488
+     - 363
+     - 1,149, 488, 1,701
    * - W3
      - R1
-     - 344
-     - 1,196
-     - 407
-     - 1,562
+     - 1,149
+     - 488
+     - 363
+     - 1,149, 488, 1,701
    * - W2
      - R2
-     - 479
-     - 73
-     - 1,511
-     - 683
+     - 678
+     - 43
+     - 3
+     - 7,093, 225, 2,262
    * - W3
      - R3
-     - 479
-     - 73
-     - 1,511
-     - 683
+     - 678
+     - 43
+     - 3
+     - 7,093, 225, 2,262
    * - W0
      - R0
      - 0 (never)
-     - 614
-     - 0
-     - 9,187
+     - 1,184
+     - 0 (never)
+     - 0, 82,679, 0
    * - W1
      - R1
      - 0 (never)
-     - 614
-     - 0
-     - 9,187
+     - 1,184
+     - 0 (never)
+     - 0, 82,679, 0
    * - W0
      - R2
      - 0 (never)
-     - 114
-     - 0
-     - 2,162
+     - 418
+     - 258
+     - 0, 2,059, 953
    * - W1
      - R3
      - 0 (never)
      - 0 (never)
-     - 0
-     - 0
+     - 0 (never)
+     - 0, 0, 0
 
 The largest latencies of each run are given in cycles, with the compound figures as defined under Loop bounds.
 
@@ -430,28 +430,28 @@ The largest latencies of each run are given in cycles, with the compound figures
      - 21,504
      - 7
    * - ``random,seed=1``
-     - 14,982
+     - 16,237
      - 5
      - 5
      - 5
      - 5
-     - 3,740
+     - 3,307
      - 8
    * - ``random,seed=2``
-     - 16,186
+     - 15,408
      - 5
      - 5
      - 5
      - 5
-     - 3,956
+     - 1,914
      - 8
    * - ``random,seed=3``
-     - 18,919
+     - 15,265
+     - 4
      - 5
-     - 5
-     - 5
-     - 5
-     - 3,153
+     - 41
+     - 4
+     - 4,329
      - 8
    * - ``forwarding``
      - 216
@@ -493,17 +493,25 @@ The largest latencies of each run are given in cycles, with the compound figures
      - 5
      - 1,246
      - 8
+   * - ``bypass``
+     - 181,182
+     - 5
+     - 5
+     - 5
+     - 5
+     - 23,701
+     - 8
 
-No sample or read was left without its write. The ``reset`` run dropped 10 lag reads at its resets. The largest judged compound figure is 5, one below the limit, which is the largest that 20 entries allow (Jewelry-CFM specification, Compound banks). The largest figure with the drains included is 6, in the ``backpressure`` run. There a sample accepted at edge 6228 stood behind a status beat that waited 13 edges for its slot, 11 of them with a beat refused and 2 in the drain after ``out_ready`` rose. The status beat issued at edge 6241 and the sample at 6242, and the sum was written at 6245 from the bank's write register, 17 edges after acceptance (judged 4). Counting the edges with ``out_ready`` low after the acceptance edge instead gives 7 for this sample, because the wait at the acceptance edge itself is then counted against the engine.
+No sample or read was left without its write. The ``reset`` and ``bypass`` runs each dropped 10 lag reads at their resets. The largest judged compound figure is 5, one below the limit, which is the largest that 20 entries allow (Jewelry-CFM specification, Compound banks). The largest figure with the drains included is 6, in the ``backpressure`` run. There a sample accepted at edge 6228 stood behind a status beat that waited 13 edges for its slot, 11 of them with a beat refused and 2 in the drain after ``out_ready`` rose. The status beat issued at edge 6241 and the sample at 6242, and the sum was written at 6245 from the bank's write register, 17 edges after acceptance (judged 4). Counting the edges with ``out_ready`` low after the acceptance edge instead gives 7 for this sample, because the wait at the acceptance edge itself is then counted against the engine.
 
-No slot wait and no fill at the edge of a stored read of its slot occurred in any run. The smallest slack of a write-back slot was 2 edges and the smallest margin of a fill behind a stored operand read 2 edges, both as derived. Every result or status slot that the packer kept past 6 edges followed a refused beat or another such slot (597 in the ``backpressure`` run, none in ``workload``, ``limits`` and ``reset``).
+No slot wait and no fill at the edge of a stored read of its slot occurred in any run. The smallest slack of a write-back slot was 3 edges and the smallest margin of a fill behind a stored operand read 2 edges, both as derived. Every result or status slot that the packer kept past 6 edges followed a refused beat or another such slot (597 in the ``backpressure`` run, none in ``workload``, ``limits`` and ``reset``).
 
 Because only edges held by output backpressure are left out, the judged figure of a run without backpressure is its raw figure. On the ``workload`` run, a copy of the RTL with the compound write two or three cycles late (the patch of the compound fault with fewer registers, built by hand, not by a make target) reached 6, which passed the limit of 6 that the monitor then held and fails the limit of 5 that it holds now. Four cycles late give 8 (``fault-monitor-compound``).
 
 Monitor fault runs
 ~~~~~~~~~~~~~~~~~~
 
-``make fault-monitor`` runs the seven fault targets. Each passes only if the check fails with the expected line. The fault logs are kept under ``build/monitor/faults``.
+``make fault-monitor`` runs the nine fault targets. Each passes only if the check fails with the expected line. The fault logs are kept under ``build/monitor/faults``.
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +528,9 @@ Monitor fault runs
    * - ``fault-monitor-cover``
      - the three random runs alone, without the forwarding run
      - ``FAIL monitor/cover/W2-R0/same``
+   * - ``fault-monitor-next``
+     - every run but ``forwarding``, ``config`` and ``bypass``, the only runs whose 8-pixel tiles make next-cycle reads (the ``reset`` run still makes same-cycle ones)
+     - ``FAIL monitor/cover/W2-R0/next``
    * - ``fault-monitor-compound-limit``
      - the clean RTL and every run, with the compound limit taken as 4
      - ``FAIL monitor/compound/``
@@ -527,7 +538,10 @@ Monitor fault runs
      - the clean RTL and every run, with the lag limit taken as 7
      - ``FAIL monitor/lag/``
    * - ``fault-monitor-never``
-     - a copy of the RTL with 16 entries (8 slots)
+     - a copy of the RTL with 16 entries (8 slots), where a slot comes round at I+8, after its release at I+7, so only the fill meets a read
+     - ``FAIL monitor/never/fill-meets-read``
+   * - ``fault-monitor-wait``
+     - a copy of the RTL with 14 entries (7 slots), where a write-back slot comes round at its release edge I+7
      - ``FAIL monitor/never/slot-wait``
    * - ``fault-monitor-held``
      - a copy of the RTL whose packer takes a result only from its slot, one edge after the forward
@@ -634,3 +648,5 @@ The least rates are the specification's figures, 0.982 and 0.960 on the workload
    FAIL rate/14/workload pairs_per_cycle 0.96891 least 0.982 samples 196608 cycles 202917 derived 199893 results 1536 entries 14 tiles 3 pixels 1024 angles 8 frames 16 seconds 0.4
    FAIL rate/14/tile16 pairs_per_cycle 0.78689 least 0.875 samples 384 cycles 488 derived 437 results 24 entries 14 tiles 3 pixels 16 angles 1 frames 16 seconds 0.0
    pass fault-rate the check failed with 'FAIL rate/14/workload pairs_per_cycle'
+
+``make compare-release`` compares the ports of the RTL of commit fc3643d (the RTL files of the design description, unchanged since) with a copy restored to the late release by the patch in the rate folder. A testbench of its own (``cfm_compare_tb``) is built for both at 12, 14, 16, 18 and 20 entries and runs 13 streams with fixed seeds: 3 workload tiles, 8 random streams of 200 tiles (8 to 64 pixels, 1 to 8 angles, 4 to 16 frames, with status requests, reserved beats and rejected writes) of which 4 have gaps in ``in_valid`` and ``out_ready`` and 2 in ``in_valid`` only, a sweep of the even tile sizes from 8 to 64 pixels and 1,022 pixels with and without such requests and gaps, and tiles of 10 and 1,022 pixels. Every accepted and every taken beat is written to a trace with its edge, and every taken beat is checked against the reference model. A line ``compare/ENTRIES/STREAM`` passes only if both runs accept every beat, end with 0 mismatches and no beat left over and give the planned numbers of result and status beats, and if the traces are identical at 18 and 20 entries and the output data identical at 12 to 16 entries. A failed build, a time-out (120 s a run), a missing trace or an unreadable line fails it. In the final run all 65 lines passed in 119 s with 4 jobs, builds included, on 2,202,885 input and 72,392 output beats at each depth, and the output timing changed in 30 of the 39 runs at 12 to 16 entries. ``make fault-compare-release`` compares the RTL at 20 entries with a copy whose packer takes a result one edge late (the packer patch of the monitor) and passes only if the comparison fails with ``FAIL compare/20/workload traces differ``. All 13 streams failed, the workload at trace line 65,045, where the first result beat of the first tile leaves at edge 65,049 instead of 65,048.

@@ -103,7 +103,7 @@ The port-register mean comes from the sign-off timing of the same run. The Liber
 Reset and test
 --------------
 
-``rst_n`` is synchronous and must be held low for at least 4 clock edges. The first beat can be accepted at the third edge after ``rst_n`` is first sampled high. ``scan_en`` is held low in functional operation. The 8 scan chains run from ``scan_in`` to ``scan_out`` on the south edge, and ``scan_out`` is low while ``scan_en`` is low. The engine must be reset after a shift.
+``rst_n`` is synchronous and must be held low for at least 4 clock edges. The first beat can be accepted at the third edge after ``rst_n`` is first sampled high. ``scan_en`` is held low in functional operation. The 8 scan chains run from ``scan_in`` to ``scan_out`` on the south edge, and ``scan_out`` is low while ``scan_en`` is low. After a shift, ``rst_n`` must be low for at least four edges at which ``scan_en`` is low.
 
 Power
 -----

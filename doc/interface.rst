@@ -18,7 +18,7 @@ Ports
      - 1
      - input
      - south
-     - Clock, 1.0625 GHz in functional operation and 100 MHz in scan shift.
+     - Clock, 1.125 GHz (888 ps) in functional operation, and 100 MHz in scan shift. The same layout is also signed off at 1.0625 GHz (941 ps).
    * - ``rst_n``
      - 1
      - input
@@ -271,14 +271,14 @@ The following cases are resolved inside the engine and are not visible at the po
    * - A status request arrives while results are in flight.
      - The status beat follows every result beat caused by earlier sample beats.
    * - ``out_ready`` is low in any cycle, for any length of time.
-     - The engine holds the beat on ``out_data``. Once its output stage and register file are full it lowers ``in_ready``. No beat is lost or reordered, and the results are unchanged.
+     - The engine holds the beat on ``out_data``. It lowers ``in_ready`` once the next register-file slot in allocation order is held by a beat that the output has not taken and the input buffer is full. No beat is lost or reordered, and the results are unchanged.
    * - ``in_valid`` is low in any cycle.
      - The engine waits. Results are unchanged.
 
 Timing at the ports
 -------------------
 
-With no backpressure, a result beat is first offered on ``out_valid`` in the cycle after the seventh edge following the edge at which its sample beat was accepted, and a status beat four edges earlier, unless it waits behind a result beat. The engine accepts one beat per cycle except in two cases. A pass of a tile with an odd number of pairs is followed by one idle issue cycle, because its last pair and the next pass's pair 0 use the same bank. Each configuration write, status request and reserved beat also takes one issue cycle of its own.
+With no backpressure, a result beat is first offered on ``out_valid`` in the cycle after the seventh edge following the edge at which its sample beat was accepted, one edge later for each cycle that the beat waits in the input buffer (behind the idle issue cycle of an odd pass, or for a register-file slot), and a status beat four edges earlier, unless it waits behind a result beat. The engine accepts one beat per cycle except in two cases. A pass of a tile with an odd number of pairs is followed by one idle issue cycle, because its last pair and the next pass's pair 0 use the same bank. Each configuration write, status request and reserved beat also takes one issue cycle of its own.
 
 Reset
 -----
@@ -288,4 +288,4 @@ Reset
 Scan
 ----
 
-``scan_en`` must be low in functional operation. While it is high the SRAM chip enables are held off, so a shift never writes a bank. The engine must be reset after a shift before functional use.
+``scan_en`` must be low in functional operation. While it is high the SRAM chip enables are held off, so a shift never writes a bank. After a shift, ``rst_n`` must be low for at least four edges at which ``scan_en`` is low. The two reset registers are scan flip-flops, so during a shift they hold scan data, and a shorter reset can leave ``in_ready`` or ``out_valid`` high on shifted state for a cycle.

@@ -142,7 +142,7 @@ The two nets of a pair of straps are 0.072 um (M5), 0.096 um (M6), 0.512 um (M7)
 Clock tree
 ----------
 
-``clk`` enters at the south pin, and the tree builder (``clock_tree_synthesis``) balances the flops and the 32 clock gates (``cfm_clock_gate``, ICGx1) below it. The root is a ``BUFx16f`` and the tree uses ``BUFx8`` and ``BUFx12f``, all LVT like the flops. ``BUFx4`` is left out, because as a leaf driver with up to 26 clock pins it broke the sign-off clock slew limit of 60 ps at the typical corner. Clock wires are estimated with the M5 resistance (19 ohm/um) in place of the platform's 51 ohm/um, which would have made the tree deeper than the routed wires need. Sink clustering is off, because it widened the spread between the gated branches, and dummy loads are off, because the dummy inverter of the second corner stops the tree builder (CTS-0118). The tree builder places the root at the centroid of the ungated flops, so the trunk from the south pin runs to that point rather than to the centre of the core, and it is routed on M4 to M7 like the rest of the tree.
+``clk`` enters at the south pin, and the tree builder (``clock_tree_synthesis``) balances the flops and the 32 clock gates (``cfm_clock_gate``, ICGx1) below it. The root is a ``BUFx16f`` and the tree uses ``BUFx8`` and ``BUFx12f``, built in LVT like the flops. The clock-swap stage later gives the buffers above late flip-flops the SLVT flavour (see below). ``BUFx4`` is left out, because as a leaf driver with up to 26 clock pins it broke the sign-off clock slew limit of 60 ps at the typical corner. Clock wires are estimated with the M5 resistance (19 ohm/um) in place of the platform's 51 ohm/um, which would have made the tree deeper than the routed wires need. Sink clustering is off, because it widened the spread between the gated branches, and dummy loads are off, because the dummy inverter of the second corner stops the tree builder (CTS-0118). The tree builder places the root at the centroid of the ungated flops, so the trunk from the south pin runs to that point rather than to the centre of the core, and it is routed on M4 to M7 like the rest of the tree.
 
 Each lag-file slot has its own clock gate, and the 128 bits of a slot are spread over the whole register file. The tree of a slot therefore ends in leaf nets with a few clock pins spread over up to 50 um, and the far pins of such a net broke the slew limit. After the tree is built, every leaf net with a clock pin slower than 55 ps on the placement estimate (about 40 ps routed) is split in two along its longer side. A copy of its buffer, on the same parent net and placed at the centre of the far half, drives that half, so the branch keeps its depth. The split is made once, since each copy adds a load to the parent net.
 
@@ -171,7 +171,7 @@ Clock fix
 
 The trim of the first round keeps a gated branch's root buffer when taking it out would hang more than four loads on the clock gate, because the gate's ICGx1 then drives them too slowly (in run ``rev2`` lane 1's result branch went 200 ps late that way and broke hold). Such a branch can stay late as a whole, and a leaf net of copies that sit near their own loads can have slow far pins. A clock-fix stage after the rounds (``flow/clock_fix.tcl``) measures the arrivals and clock-pin slews at SS on the extracted wires, without derates, as the clock check takes them. Every decision is taken on the tree as routed, before any change. A gated branch more than 20 ps behind the mean takes its gate's clock from the input of the buffer that drives the gate, one level higher up, unless that buffer's delay is more than twice the lateness. A leaf more than 20 ps behind the mean, outside such a branch, is driven from its parent buffer's input under the same rule. A leaf net with a clock pin slower than 55 ps is split in two along its longer side, as in the clock-tree stage. The global router's incremental mode is opened before the first change, so that the new nets are routed. The stage then repairs setup and hold as a round does, routes the touched nets again and writes ``5_clock.odb``, which the hold-swap stage reads.
 
-A hold miss that is left after the clock fix is mended without routing (``flow/hold_swap.tcl``): for each failing path, nearest the endpoint first, a cell takes the next slower threshold flavour (SLVT to LVT, LVT to RVT), which keeps its footprint and wires, and the swap is undone if it costs setup or gains no hold. Cells are slowed one at a time along each failing path, so a path can take several swaps. The stage writes ``5_swap.odb``. A miss that no swap can take (the cells on its path are RVT already) gets hold buffers from the resizer in a last stage (``flow/hold_fix.tcl``), which routes only the nets whose pins changed and writes ``5_hold.odb``; with no miss left it passes its input on.
+A hold miss that is left after the clock fix is mended without routing (``flow/hold_swap.tcl``): for each failing path, nearest the endpoint first, a cell takes the next slower threshold flavour (SLVT to LVT, LVT to RVT), which keeps its footprint and wires, and the swap is undone if it brings the worst setup slack below zero (or below its value before the swap, where that was negative already) or gains no hold. A swap that costs setup but leaves the worst setup slack at or above zero stays. Cells are slowed one at a time along each failing path, so a path can take several swaps. The stage writes ``5_swap.odb``. A miss that no swap can take (the cells on its path are RVT already) gets hold buffers from the resizer in a last stage (``flow/hold_fix.tcl``), which routes only the nets whose pins changed and writes ``5_hold.odb``; with no miss left it passes its input on.
 
 The trim and the clock fix each decide once on the routed tree, so a raise that loads an upper net can leave other leaves late. The last stage before the final one (``flow/clock_swap.tcl``) measures the flip-flop arrivals at SS without derates and gives the clock buffers above every flip-flop more than 14 ps behind the mean (its leaf buffer and two levels up) the SLVT flavour, which keeps footprints and wires, and writes ``5_clock_swap.odb`` for the final stage.
 
@@ -187,14 +187,14 @@ Timing at the end of the flow is taken from one extraction with the platform's r
 Scan
 ----
 
-Every flop is mapped to a cell that has a scan twin (``DFFHQx4`` is not used), and the floorplan step replaces each ``DFFHQNx1`` to ``DFFHQNx3`` by ``SDFHx1`` to ``SDFHx3`` of the same flavour, with its shift enable on ``scan_en``. After global placement the scan flops are ordered along a serpentine over horizontal bands of eight rows (2.16 um), and the order is cut into 8 chains of equal length from ``scan_in[i]`` to ``scan_out[i]``. A chain never ends on a register that samples an input port directly. Each ``scan_out`` is the chain's last output ANDed with ``scan_en``. The tie cell that held ``scan_out`` low in the RTL is removed, or renamed where it also drives other constants, so that no net keeps a port's name. ``SDFH`` has only an inverted output, so every stage of a chain inverts. The SRAMs and clock gates are not scanned, and the SRAM chip enables are forced off while ``scan_en`` is high.
+Every flop is mapped to a cell that has a scan twin (``DFFHQx4`` is not used), and the floorplan step replaces each ``DFFHQNx1`` to ``DFFHQNx3`` by ``SDFHx1`` to ``SDFHx3`` of the same flavour, with its shift enable on ``scan_en``. After global placement the scan flops are ordered along a serpentine over horizontal bands of eight rows (2.16 um), and the order is cut into 8 chains from ``scan_in[i]`` to ``scan_out[i]`` whose lengths differ by at most one flop (equal where the flop count is a multiple of 8). A chain never ends on a register that samples an input port directly. Each ``scan_out`` is the chain's last output ANDed with ``scan_en``. The tie cell that held ``scan_out`` low in the RTL is removed, or renamed where it also drives other constants, so that no net keeps a port's name. ``SDFH`` has only an inverted output, so every stage of a chain inverts. The SRAMs and clock gates are not scanned, and the SRAM chip enables are forced off while ``scan_en`` is high.
 
 Revision 2 timing
 -----------------
 
 Revision 2 builds the one layout at 888 ps (``func_period`` in ``flow/settings.tcl``), and the same database is signed off at 888 and at 941 ps. Run ``grade888`` (``runs/grade888.rst``) timed the routed release 1.1 database at 888 ps and found 12 groups below zero at SS, from 941 ps sizing of cells that the ECO of release 1.1 kept, fan-out trees behind single select registers, clock-gate enables decoded in the cycle that they gate, and the reset's port path. The RTL side of the plan is in the Jewelry-CFM specification, Revision 2. The physical side:
 
-* Vt mix: the flow keeps LVT for the flip-flops and the clock tree and lets synthesis and repair choose among LVT, RVT and SLVT. Release 1.1 used 11.7% SLVT against the cap of 32%; the repair at 888 ps takes more, and the Vt check holds the share under the cap. No flavour is forced, because the share is spent where the repair finds slack missing.
+* Vt mix: the flow keeps LVT for the flip-flops, builds the clock tree in LVT and gives SLVT only to the clock buffers that the clock-swap stage picks, and lets synthesis and repair choose among LVT, RVT and SLVT for the logic. Release 1.1 used 11.7% SLVT against the cap of 32%; the repair at 888 ps takes more, and the Vt check holds the share under the cap. No flavour is forced, because the share is spent where the repair finds slack missing.
 * Lanes against the register file: the floorplan is kept. The register-file halves sit in the lag-bank channels beside their lanes, and no group of ``grade888`` is a long wire between them; the fill and read-data groups come from fan-out, which the copies take away.
 * Clock tree: the flow is kept. A clock gate sits at the root of its gated branch, so its clock pin arrives 130 to 200 ps before the leaves, and an enable decoded in the cycle that it gates loses that time. The plan moves the slot decodes into registers rather than skewing the tree.
 * Macro positions, the power grid, the pins and every other flow setting are kept. A change needs a reason from a report of a revision 2 run, recorded in its run record.

@@ -176,9 +176,9 @@ Compound banks
 
 The sum of a pair issued at edge I (angle below A-1) is written into bank b at edge I+2 straight from the sum register if bank b is not read at I+2. Otherwise it is copied into the bank's write register at I+2 and written at I+3. Same-bank issues are at least two cycles apart, so bank b is never read at both I+2 and I+3, and the write register is always empty again by the next time it is needed. A write therefore lands at I+2 or I+3.
 
-Only final-angle pairs and status-returning beats need a slot, so a beat that writes the compound bank never waits for one itself. Absent backpressure, the beat accepted at edge 0 has at most one beat ahead of it in the buffer. That beat issues at edge 0, or at edge 1 if it waited one cycle for a slot whose write-back waited (see Register file). The beat itself then issues one edge later, or two if the idle cycle of an odd pass falls between them, so at edge 3 at the latest. Its sum is back in its bank at edge 6 at the latest, which meets the specification's limit of 6 cycles after acceptance. The usual case is issue at edge 1 and write at edge 3 or 4.
+Only final-angle pairs and status-returning beats need a slot, so a beat that writes the compound bank never waits for one itself. Absent backpressure, the beat accepted at edge 0 has at most one beat ahead of it in the buffer. With 8 slots or more there is no slot wait without backpressure (see Release timing and depth). The beat ahead therefore issues at edge 0, or at edge 1 if it takes the idle cycle of an odd pass itself. The idle cycle falls only once between two pairs, so the sample issues at edge 2 at the latest and its sum is back in its bank at edge 5 at the latest, which meets the specification's limit of 6 cycles after acceptance. The usual case is issue at edge 1 and write at edge 3 or 4.
 
-With LAG_ENTRIES = 20 the slot wait in this derivation cannot occur. The allocation pointer comes back to a slot allocated at edge I only after 10 further allocations, at I+10 or later. By then a write-back slot has been released, at I+8 at the latest, and so has a result or status slot, which the packer takes by I+6 when there is no backpressure (see Release timing and depth). The beat ahead therefore issues at edge 0, or at edge 1 if it takes the idle cycle of an odd pass itself. The idle cycle falls only once between two pairs, so the sample issues at edge 2 at the latest and its sum is back in its bank at edge 5 at the latest. Edge 6 needs a slot that comes round while a write-back that waited still holds it, which happens with 8 slots (16 entries) and not with 9 or more.
+With fewer than 8 slots the beat ahead can wait for a slot, one cycle with 7 slots (14 entries) and two with 6 (12 entries), and then issue at edge 2 at the latest. A slot is held that long only after a final-angle pair, so a sample behind the waiting beat that writes a compound bank opens the next pass, at angle 0, where no compound bank is read, and its sum is written at I+2. It issues one edge after the beat ahead, or two across the idle cycle of an odd pass, so at edge 4 at the latest, and its sum is back in its bank at edge 6 at the latest. This argument covers the streams that stall for a slot at the end of a final-angle pass, and it is not a full derivation for every stream.
 
 The next read of the same compound word comes from the same pair at the next angle, at least P issues later. P is at least 4, so the read comes at I+4 or later, after the write at I+3 at the latest.
 
@@ -222,7 +222,7 @@ Each slot has a busy flag, a kind (write-back, result or status), the pair index
 
 Busy is cleared when the slot is released:
 
-* a write-back slot at the edge at which its lag bank is written,
+* a write-back slot at its write-back edge (I+7 for an allocation at I), also when the result goes into the write-back register because its lag bank is read at that edge,
 * a result or status slot at the edge at which the packer reads it.
 
 A release and an allocation of one slot never fall on one edge, because allocation looks at busy as registered after the previous edge. Allocation takes priority in the logic all the same.
@@ -234,46 +234,54 @@ At the issue of a final-angle pair of frame 1 or later, the pair hits if a busy,
 
 A pair returns D issues after its previous final-angle issue, and D is at least 4 (a tile of 4 pairs with one angle). Its operand is read at edge I+2 of the new issue, which is edge I+6 or later of the previous one, so the previous result is present.
 
+The table gives, for each pair of ports, when a read falls in the cycle of the write that it reads, when in the next cycle and when later. Edge numbers are those of the pipeline table for the beat that wrote the slot, which issues at edge 1.
+
 .. list-table::
    :header-rows: 1
 
    * - Write port
      - Read port
-     - Same cycle (forwarded)
-     - Next cycle or later (stored)
+     - Same cycle
+     - Next cycle
+     - Later
    * - W2, W3
      - R0, R1
-     - D = 4, the result written at edge 7 of the previous issue is the operand at edge 3 of this one
-     - D = 5 to 8 with a hit
+     - a pair that returns 4 cycles after its previous final-angle issue (4 pairs at one angle, with a sample issued in every cycle), whose operand at edge 3 of the return is forwarded from the result written at edge 7
+     - a pair that returns 5 cycles after its previous final-angle issue (4 pairs at one angle, with one cycle of the pass in which no sample issues, such as an input gap or a status-returning beat)
+     - a pair that returns 6 or 7 cycles after its previous final-angle issue and hits. From 8 cycles on the slot is released (at edge 8) and the pair misses.
    * - W2, W3
      - R2, R3
-     - the output stage has room at edge 7, through the packer's forward select
-     - the output stage is full at edge 7
+     - a result slot at the head of the packer queue while the output stage has room at edge 7, through the packer's forward select, as for every result without backpressure
+     - a result slot that is taken at edge 8 because the output stage is full at edge 7 or an earlier slot is still at the head, which needs output backpressure
+     - a result slot taken at edge 9 or later, after longer backpressure
    * - W0, W1
      - R0, R1
      - never, because W0 and W1 have no forward path and the fill lands at edge 2, one edge before the operand read
-     - every miss, read at edge 3 after the fill at edge 2
+     - every miss above frame 0, with the fill at edge 2 and the operand read at edge 3
+     - never, because a miss reads its own fill at the next edge and a hit reads a slot that W2 and W3 rewrote at edge 7 of the previous issue, after its fill
    * - W0
      - R2
-     - never, because W0 has no forward path and the status word lands at edge 2, before the packer can take its slot at edge 3
-     - every status word, read at edge 3 or later
+     - never, because W0 has no forward path and a status word makes its slot ready at edge 2, so the packer takes the slot at edge 3 at the earliest
+     - a status slot at the head of the packer queue while the output stage has room at edge 3
+     - a status slot behind an earlier slot of the queue or behind a full output stage
    * - W1
      - R3
      - never, because W1 has no forward path
-     - never. A status word also writes W1, with the lag read data, but the packer uses R3 for result beats only, and the fill of a result slot is replaced through W3 before the slot is ready.
+     - never. A status word also writes W1, with the lag read data, but the packer uses R3 for result beats only, and a result slot becomes ready only when W3 writes it at edge 7, after its fill at edge 2.
+     - never, for the reason given for the next cycle
 
 The forward from W2 and W3 starts at the round-stage registers and runs through the saturating add and the R0 or R1 select into the operand register. It is the critical recurrence of the block, so the correlator lane has exactly four stages between its operand and result registers and the select is decoded one edge early.
 
 Release timing and depth
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write-back slot allocated at edge I is written back at I+7 in the usual case and released then, so its next allocation can be at I+8. A result slot is read by the packer at I+6 or later. With N = 8 slots or more and one allocation per cycle, a slot comes round every 8 allocations, at I+8 or later, so allocation never stalls in a stream without backpressure unless a write-back waits one cycle. A wait happens only after a status-returning beat inside a final-angle pass, which shifts the bank parity of the issue stream, and it costs at most one cycle. An odd pass does not shift the parity, because with its idle cycle it spans an even number of cycles.
+A write-back slot allocated at edge I is released at I+7, the edge of its write-back, whether its result goes into the lag bank at that edge or, when the bank is read then, into the write-back register, which writes the bank at I+8. Its next allocation can therefore be at I+8. A result slot is read by the packer at I+6 or later. With N = 8 slots or more and one allocation per cycle, a slot comes round every 8 allocations, at I+8 or later, so allocation never waits for a write-back slot. A write-back waits after any shift of the bank parity of the issue stream inside a final-angle pass: a status-returning beat, or a cycle in which no sample issues (a gap in the input or a stall for a slot). The wait delays the bank write by one cycle and never the release of the slot. An odd pass does not shift the parity, because with its idle cycle it spans an even number of cycles.
 
-Without backpressure the output stage never holds a second beat, so the packer takes the slot at the head of its queue at the first edge at which the slot's data is present. Slots are taken in allocation order, at most one per edge, and allocations are at least one edge apart. The data of each slot is present by its own I+6 (a result) or I+2 (a status word), so every result or status slot is taken by I+6 at the latest. With N = 10 slots a slot comes round at I+10 or later, after both kinds of release, so allocation never stalls without backpressure, even when a write-back waits.
+Without backpressure the output stage never holds a second beat, so the packer takes the slot at the head of its queue at the first edge at which the slot's data is present. Slots are taken in allocation order, at most one per edge, and allocations are at least one edge apart. The data of each slot is present by its own I+6 (a result) or I+2 (a status word), so every result or status slot is taken by I+6 at the latest. With N = 10 slots a slot comes round at I+10 or later, after both kinds of release, so allocation never stalls without backpressure.
 
-With N = 7 a slot is due at I+7, one edge before its release, and a final-angle pass issues 7 pairs every 8 cycles. At 8 angles that gives 0.982 pairs per cycle on the workload, below the goal of 0.99. N = 8 (16 entries) is therefore the smallest depth that keeps the full rate. Settings of 12 and 14 entries work with this slowdown in the final-angle pass. Slots beyond 8 add area and no rate.
+The workload is a stream of 1,024-pixel tiles at 8 angles and 16 frames, with ``in_valid`` and ``out_ready`` high in every cycle, and its rate is counted from the first to the last sample beat accepted. With N = 7 a slot is due at I+7, the edge of its release, so its allocation waits until I+8 and a final-angle pass issues 7 pairs every 8 cycles. With N = 6 the wait is two cycles and the pass issues 6 pairs every 8 cycles. Below 8 slots a final-angle pass keeps at least N/8 of the rate that it has with 8 slots, which gives 0.960 pairs per cycle on the workload at 12 entries and 0.982 at 14, below the goal of 0.99. N = 8 (16 entries) is therefore the smallest depth that keeps the full rate. Settings of 12 and 14 entries work with this slowdown in the final-angle pass. Slots beyond 8 add area and no rate.
 
-A hit on a write-back slot allocated at edge I is issued at I+7 at the latest, the edge at which a direct write-back releases the slot, and reads its operand two edges later, at I+9. It cannot be issued at I+8, because a write-back waits until I+8 only for a read of the same bank at I+7, and two samples of one bank never issue in consecutive cycles. A new occupant of the slot writes its fill or status word one edge after allocation. With 8 slots it can be allocated at I+8 and write at I+9, at the same edge as that read, so the read still sees the old data. With LAG_ENTRIES = 20 the new occupant is allocated at I+10 at the earliest and writes at I+11, two edges after the last read, so a fill never meets a stored operand read of its slot. A new occupant that is itself a hit on the same slot writes nothing before its result.
+A hit on a write-back slot allocated at edge I is issued at I+7 at the latest, the edge at which the slot is released, and reads its operand two edges later, at I+9. A later issue of the same pair misses and reads the lag bank. It finds the result there, because a miss at I+8 follows a write-back at I+7: the write-back waits until I+8 only for a read of the same bank at I+7, and two samples of one bank never issue in consecutive cycles. A new occupant of the slot writes its fill or status word one edge after allocation. With 8 slots or fewer it can be allocated at I+8 and write at I+9, at the same edge as that read, so the read still sees the old data. With LAG_ENTRIES = 20 the new occupant is allocated at I+10 at the earliest and writes at I+11, two edges after the last read, so a fill never meets a stored operand read of its slot. A new occupant that is itself a hit on the same slot writes nothing before its result.
 
 Output packer
 -------------
@@ -294,7 +302,7 @@ Modes, scan and clocks
 
 There is one clock, ``clk``, and no asynchronous input besides the scan ports in shift. The functional mode runs at 888 ps (1.125 GHz) with ``scan_en`` held low, and the same layout is also signed off at 941 ps (1.0625 GHz). The scan shift mode runs at 10 ns with ``scan_en`` held high. Capture is not a signed-off mode.
 
-Every flip-flop is a kit scan flip-flop in one of 8 chains, stitched by placement, from ``scan_in`` to ``scan_out`` on the south edge. The SRAMs are not scanned, and their chip enables are forced off while ``scan_en`` is high. Each ``scan_out`` pin is the last flip-flop of its chain ANDed with ``scan_en``, so the scan outputs stay low in functional operation, as the RTL (which ties them low) states. After a shift the engine must be reset.
+Every flip-flop is a kit scan flip-flop in one of 8 chains, stitched by placement, from ``scan_in`` to ``scan_out`` on the south edge. The SRAMs are not scanned, and their chip enables are forced off while ``scan_en`` is high. Each ``scan_out`` pin is the last flip-flop of its chain ANDed with ``scan_en``, so the scan outputs stay low in functional operation, as the RTL (which ties them low) states. After a shift, ``rst_n`` must be low for at least four edges at which ``scan_en`` is low, because the two reset registers shift scan data while ``scan_en`` is high.
 
 Clock gates are the kit's ICG cell behind ``cfm_clock_gate``, with ``scan_en`` on the test enable. They sit on each compound and correlator lane stage, on each register-file slot and on the bank write registers and the input and output stage entries.
 
@@ -377,7 +385,7 @@ Verification
 The reference model (``tb/cfm_model.sv``) computes every output beat from the input beats at the transaction level, from this document and the interface document alone. The self-checking testbench (``tb/cfm_tb.sv``) compares every output beat bit for bit. The testbench observes only the ports. The schedule is held by assertions in the RTL beside the logic they check, and by the bench monitor, which runs the same testbench with a monitor bound into the design:
 
 * the RTL assertions: no bank is asked for a read and a write, or two writes, in one cycle, no held write meets a read or a second write, and no slot is allocated while busy,
-* the bench monitor: every compound write lands within 6 cycles of the acceptance of its sample, and every lag write-back within 8 cycles of its bank read, in every run, each write-port and read-port pair of the register file is counted in its same-cycle and stored case, and the two hazards that 20 entries rule out (an issue that waits for a slot without backpressure, and a fill at the edge of a stored operand read of its slot) never occur.
+* the bench monitor: every compound write lands within 6 cycles of the acceptance of its sample, and every lag write-back within 8 cycles of its bank read, in every run, each write-port and read-port pair of the register file is counted over 8-pixel tiles in its same-cycle, next-cycle and later case, and every same-cycle and next-cycle case that can occur is hit, and the two hazards that 20 entries rule out (an issue that waits for a slot without backpressure, and a fill at the edge of a stored operand read of its slot) never occur.
 
 No RTL assertion measures either latency.
 

@@ -64,7 +64,7 @@ workload = "test=workload"
 [[coverage.exclude]]
 module = "cfm_correlator_lane"
 text = ["power_total[22] ? '1"]
-reason = "R0 sums at most 15 rounded powers of at most 64,993, so it stays below 974,896 and never reaches the 22-bit clamp (Jewelry-CFM specification, Accumulator bound)"
+reason = "R0 is at most 974,895 with the filter on (15 powers of at most 64,993) and 260,096 in bypass (16 of at most 16,256), below the 22-bit clamp (Jewelry-CFM specification, Accumulator bound)"
 
 [[allow]]
 what = "unread_input"
