@@ -19,10 +19,10 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(SETUP) flow/floorplan.tcl flow/macr
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/cts.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(SETUP) $(SDC) flow/corners.tcl flow/route.tcl
-ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/eco.tcl
-CLOCK_FIX_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/clock_fix.tcl
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/reroute.tcl flow/eco.tcl
+CLOCK_FIX_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_edit.tcl flow/reroute.tcl flow/clock_fix.tcl
 HOLD_SWAP_INPUTS := $(BUILD_DIR)/5_clock.odb $(SETUP) $(SDC) flow/corners.tcl flow/hold_swap.tcl
-HOLD_FIX_INPUTS := $(BUILD_DIR)/5_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/hold_fix.tcl
+HOLD_FIX_INPUTS := $(BUILD_DIR)/5_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/reroute.tcl flow/hold_fix.tcl
 CLOCK_SWAP_INPUTS := $(BUILD_DIR)/5_hold.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_swap.tcl
 FINAL_INPUTS := $(BUILD_DIR)/5_clock_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(SETUP) $(SDC) flow/corners.tcl flow/views.tcl
@@ -47,6 +47,21 @@ endef
 define run
 	@echo "$(1): $(2)"
 	@/usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -o $(BUILD_DIR)/logs/$(1).time $(2) > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+	@cat $(BUILD_DIR)/logs/$(1).time
+endef
+
+# A stage that routes an edited database runs a second time, in a new
+# session, when the router stopped with DRT-1231: the stage has listed the
+# pins without access in its .access file, whose nets the second run takes up
+# before routing. A clean run starts without that file.
+define run_routing
+	@rm -f $(BUILD_DIR)/$(3).access
+	@echo "$(1): $(2)"
+	@/usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -o $(BUILD_DIR)/logs/$(1).time $(2) > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	  || { grep -q "DRT-1231" $(BUILD_DIR)/logs/$(1).log && test -s $(BUILD_DIR)/$(3).access \
+	       && mv $(BUILD_DIR)/logs/$(1).log $(BUILD_DIR)/logs/$(1).first.log && echo "$(1): again after DRT-1231" \
+	       && /usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -o $(BUILD_DIR)/logs/$(1).time $(2) > $(BUILD_DIR)/logs/$(1).log 2>&1; } \
 	  || { tail -30 $(BUILD_DIR)/logs/$(1).log; exit 1; }
 	@cat $(BUILD_DIR)/logs/$(1).time
 endef
@@ -111,10 +126,10 @@ $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_route.odb FORCE
 	$(call inputs_hash,$(ECO_INPUTS))
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.inputs
-	$(call run,eco_1,env ECO_ROUND=1 $(OPENROAD) -no_init -exit flow/eco.tcl)
-	$(call run,eco_2,env ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco.tcl)
-	$(call run,eco_3,env ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco.tcl)
-	$(call run,eco_4,env ECO_ROUND=4 $(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run_routing,eco_1,env ECO_ROUND=1 $(OPENROAD) -no_init -exit flow/eco.tcl,5_eco_1)
+	$(call run_routing,eco_2,env ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco.tcl,5_eco_2)
+	$(call run_routing,eco_3,env ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco.tcl,5_eco_3)
+	$(call run_routing,eco_4,env ECO_ROUND=4 $(OPENROAD) -no_init -exit flow/eco.tcl,5_eco_4)
 	cp $(BUILD_DIR)/5_eco_4.odb $@
 
 # the clock misses that the rounds leave: a late gated branch and a slow leaf
@@ -122,7 +137,7 @@ $(BUILD_DIR)/clock_fix.inputs: $(BUILD_DIR)/5_eco.odb FORCE
 	$(call inputs_hash,$(CLOCK_FIX_INPUTS))
 
 $(BUILD_DIR)/5_clock.odb: $(BUILD_DIR)/clock_fix.inputs
-	$(call run,clock_fix,$(OPENROAD) -no_init -exit flow/clock_fix.tcl)
+	$(call run_routing,clock_fix,$(OPENROAD) -no_init -exit flow/clock_fix.tcl,5_clock)
 
 # the last hold misses, by a slower flavour of a cell on the path
 $(BUILD_DIR)/hold_swap.inputs: $(BUILD_DIR)/5_clock.odb FORCE
@@ -136,7 +151,7 @@ $(BUILD_DIR)/hold_fix.inputs: $(BUILD_DIR)/5_swap.odb FORCE
 	$(call inputs_hash,$(HOLD_FIX_INPUTS))
 
 $(BUILD_DIR)/5_hold.odb: $(BUILD_DIR)/hold_fix.inputs
-	$(call run,hold_fix,$(OPENROAD) -no_init -exit flow/hold_fix.tcl)
+	$(call run_routing,hold_fix,$(OPENROAD) -no_init -exit flow/hold_fix.tcl,5_hold)
 
 # late clock branches sped up by SLVT clock buffers, no routing
 $(BUILD_DIR)/clock_swap.inputs: $(BUILD_DIR)/5_hold.odb FORCE

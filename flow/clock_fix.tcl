@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/clock_edit.tcl
+source flow/reroute.tcl
 
 read_db $build_dir/5_eco.odb
 read_corners {ss ff}
@@ -205,7 +206,7 @@ puts "clock fix: [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/clock_fix_congestion.rpt
 global_connect
 check_placement -verbose
-detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/clock_fix_drc.rpt -verbose 1
+route_edited $build_dir/reports/clock_fix_drc.rpt $build_dir/5_clock.access
 write_stage 5_clock
 
 define_process_corner -ext_model_index 0 X

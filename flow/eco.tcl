@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/clock_edit.tcl
+source flow/reroute.tcl
 
 # The post-route stage runs in rounds, each an OpenROAD session of its own:
 # round 1 starts from the routed database, each later round from the one
@@ -227,7 +228,7 @@ check_placement -verbose
 # Every net keeps its guides, so that the router can move the wires of
 # untouched nets out of the way of the new cells. With the guides of those
 # nets cleared, their wires were fixed and about 250 violations stayed.
-detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/eco${round}_drc.rpt -verbose 1
+route_edited $build_dir/reports/eco${round}_drc.rpt $build_dir/$output.access
 write_stage $output
 
 # timing on the routed wires, after the database is written

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/reroute.tcl
 
 read_db $build_dir/5_swap.odb
 read_corners {ss ff}
@@ -54,7 +55,7 @@ puts "hold fix: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/hold_fix_congestion.rpt
 global_connect
 check_placement -verbose
-detailed_route -droute_end_iter 64 -output_drc $build_dir/reports/hold_fix_drc.rpt -verbose 1
+route_edited $build_dir/reports/hold_fix_drc.rpt $build_dir/5_hold.access
 write_stage 5_hold
 
 define_process_corner -ext_model_index 0 X
