@@ -160,7 +160,7 @@ Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with capacity 
 Repair on the routed wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock arrivals after routing differ from the global-route estimate by a few ps, enough to leave some short paths (scan hops, mostly) short of hold and some paths into port registers short of setup, and a few high-fanout nets from placement exceed the slew limit on their routed wires. The ``eco`` stage works in up to four rounds, each an OpenROAD session of its own. Round 1 reads the routed database with the SPEF of the routing stage; each later round reads the database and SPEF of the round before. A round repairs slew and capacitance with 5% of margin (with ``scan_en`` free, as in the routing stage), then setup at SS with 3 ps of margin, then hold at SS and FF with 5 ps, and legalizes the new and resized cells. Every net whose pins changed, or whose cells were resized or moved, loses its wires and is routed again. The other nets keep their wires and their guides, so that the detailed router can move them out of the way of the new cells. With their guides cleared, their wires were fixed and about 250 violations stayed. The round then extracts its own wires and writes its SPEF. A round after the first whose input has no setup, hold, slew or capacitance miss passes its input on unchanged.
+The clock arrivals after routing differ from the global-route estimate by a few ps, enough to leave some short paths (scan hops, mostly) short of hold and some paths into port registers short of setup, and a few high-fanout nets from placement exceed the slew limit on their routed wires. The ``eco`` stage works in up to four rounds, each an OpenROAD session of its own. Round 1 reads the routed database with the SPEF of the routing stage; each later round reads the database and SPEF of the round before. A round repairs slew and capacitance with 5% of margin (with ``scan_en`` free, as in the routing stage), then setup at SS with 3 ps of margin, then hold at SS and FF with 5 ps, and legalizes the new and resized cells. Every net whose pins changed, or whose cells were resized or moved, loses its wires and is routed again. The other nets keep their wires and their guides, so that the detailed router can move them out of the way of the new cells. With their guides cleared, their wires were fixed and about 250 violations stayed. When the router rips up such a net at a pin that has no access point, it stops with DRT-1231 (run ``rev3``, round 1, at an SI pin of the register file). The round then takes up the wires of every net on that pin's cell and routes again, and lists the pins in a file beside its output. If the second attempt fails too, make runs the round once more in a new session, which takes those nets up before routing. The clock-fix and hold-fix stages route in the same way. The round then extracts its own wires and writes its SPEF. A round after the first whose input has no setup, hold, slew or capacitance miss passes its input on unchanged.
 
 The first round trims the clock tree before it repairs. The leaf balancing of the tree stage works on placement estimates, which read the routed arrivals about 24 ps late on average with a spread of 2.6 ps, but miss the tails: long, loaded clock nets in the lag-bank channels and one early leaf. The trim measures each leaf's mean arrival over its flip-flops at SS on the extracted wires, without derates. The parent buffer of a leaf more than 20 ps behind the mean over all flip-flops gets a driver of its own, a copy of the buffer above it placed beside that buffer, which relieves the loaded net between them. Where the buffer above hangs on a clock gate, whose output keeps one load, the parent is taken out and its loads move to its input net. A leaf more than 16 ps ahead of the mean gets a ``BUFx4`` ahead of its leaf buffer. Every decision is taken on the tree as routed before any change, and the constraints are read again afterwards, so that the port budgets follow the trimmed tree. The clock nets that the trim changes are routed again with the rest.
 
