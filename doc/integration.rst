@@ -45,7 +45,7 @@ Budgets count from the mean clock arrival at the macro's registers. The macro's 
      - Budget outside the macro
      - Reason
    * - ``in_valid``, ``in_data``, ``in_ready``
-     - 376 ps of the 941 ps period
+     - 376 ps at either grade
      - the specification's beamformer budget
    * - ``out_valid``, ``out_data``, ``out_ready``
      - 424 ps
@@ -129,7 +129,7 @@ The chip grid meets the macro's supply straps from above. The M9 straps are the 
      - y = 10.76 um and every 21.6 um to 118.76 um (6 straps)
      - y = 7.16 um and every 21.6 um to 115.16 um (6 straps)
 
-The specification gives 2.5 mW for each 256x64 SRAM and 4 mW for each 256x128 SRAM at full rate, 21.0 mW for the two compound banks and four lag banks together. These are the figures to use for the macro's SRAMs in chip-level power and IR analysis.
+The specification gives 2.5 mW for each 256x64 SRAM and 4 mW for each 256x128 SRAM at full rate at 1.0625 GHz, 21.0 mW for the two compound banks and four lag banks together. At 1.125 GHz the same figures scaled with the clock are 2.65 mW and 4.24 mW, 22.3 mW together, as the locked limits of that grade state. These are the figures to use for the macro's SRAMs in chip-level power and IR analysis, at the grade that the chip runs.
 
 The block's power figure is 33.2 mW on the workload at TT (sign-off run ``record11`` on the release 1.0 layout, with the locked SRAM figures of release 1.1). The sign-off power analysis takes each SRAM's power from its Liberty view (internal power of the clock pin and leakage, 3.0 mW for every macro) and adds the per-instance figure of the locked limits to it: 1.0 mW for each 256x128 SRAM, which brings it to the specification's 4 mW, and nothing for each 256x64 SRAM. The analysis accepts only additions above zero, so each 256x64 SRAM stays at its Liberty view's 3.0 mW, 0.5 mW above the specification's 2.5 mW. The six SRAMs therefore count 22.0 mW against the specification's 21.0 mW, and the block's figure and its IR drop are conservative by that 1.0 mW. Release 1.0 was signed off (run ``full7``) with the specification's figures added on top of the Liberty power, which counted the SRAMs twice (50.2 mW).
 
