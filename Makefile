@@ -24,7 +24,8 @@ CLOCK_FIX_INPUTS := $(BUILD_DIR)/5_eco.odb $(SETUP) $(SDC) flow/corners.tcl flow
 HOLD_SWAP_INPUTS := $(BUILD_DIR)/5_clock.odb $(SETUP) $(SDC) flow/corners.tcl flow/hold_swap.tcl
 HOLD_FIX_INPUTS := $(BUILD_DIR)/5_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/reroute.tcl flow/hold_fix.tcl
 CLOCK_SWAP_INPUTS := $(BUILD_DIR)/5_hold.odb $(SETUP) $(SDC) flow/corners.tcl flow/clock_swap.tcl
-FINAL_INPUTS := $(BUILD_DIR)/5_clock_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
+SETUP_SWAP_INPUTS := $(BUILD_DIR)/5_clock_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/setup_swap.tcl
+FINAL_INPUTS := $(BUILD_DIR)/5_setup_swap.odb $(SETUP) $(SDC) flow/corners.tcl flow/final.tcl
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(SETUP) $(SDC) flow/corners.tcl flow/views.tcl
 
 # stream-out: the cells' own layouts under the routed DEF, the SRAMs left as
@@ -160,7 +161,14 @@ $(BUILD_DIR)/clock_swap.inputs: $(BUILD_DIR)/5_hold.odb FORCE
 $(BUILD_DIR)/5_clock_swap.odb: $(BUILD_DIR)/clock_swap.inputs
 	$(call run,clock_swap,$(OPENROAD) -no_init -exit flow/clock_swap.tcl)
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_clock_swap.odb FORCE
+# the last setup misses, by a faster flavour of a cell on the path, no routing
+$(BUILD_DIR)/setup_swap.inputs: $(BUILD_DIR)/5_clock_swap.odb FORCE
+	$(call inputs_hash,$(SETUP_SWAP_INPUTS))
+
+$(BUILD_DIR)/5_setup_swap.odb: $(BUILD_DIR)/setup_swap.inputs
+	$(call run,setup_swap,$(OPENROAD) -no_init -exit flow/setup_swap.tcl)
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/5_setup_swap.odb FORCE
 	$(call inputs_hash,$(FINAL_INPUTS))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.inputs

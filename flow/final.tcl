@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 
-read_db $build_dir/5_clock_swap.odb
+read_db $build_dir/5_setup_swap.odb
 read_corners {ss ff}
 set block [ord::get_db_block]
 
