@@ -55,6 +55,31 @@ set after [lmap item [flop_arrivals] {lindex $item 1}]
 puts [format "clock swap: mean %.1f ps, %d buffers to SLVT, flip-flops %.1f to %.1f ps" \
   $mean $swapped [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 
+# A leaf that the clock fix raised can overshoot: in run rev3 a split leaf
+# of three fill-bank copies, raised for 44 ps of lateness, ended 26 ps ahead
+# of the mean and set the skew to 41.8 ps. The leaf buffer of every
+# flip-flop more than clock_swap_early ahead of the mean takes the RVT
+# flavour, with the same footprint and wires.
+set clock_swap_early 20
+set arrivals [flop_arrivals]
+set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+set leaves [dict create]
+foreach item $arrivals {
+  lassign $item pin arrival
+  if {$arrival > $mean - $clock_swap_early} continue
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[string match BUF*_ASAP7_75t_L [[$inst getMaster] getName]]} { dict set leaves $inst 1 }
+}
+foreach inst [dict keys $leaves] {
+  set master [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster [string range $master 0 end-1]R]
+}
+set after [lmap item [flop_arrivals] {lindex $item 1}]
+puts [format "clock swap: mean %.1f ps, %d leaf buffers to RVT, flip-flops %.1f to %.1f ps" \
+  $mean [dict size $leaves] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+
 read_sdc constraints/${design}_func.sdc
 report_corners clock_swap
 puts [format "clock swap: setup %.2f ps, hold %.2f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
