@@ -173,7 +173,7 @@ The trim of the first round keeps a gated branch's root buffer when taking it ou
 
 A hold miss that is left after the clock fix is mended without routing (``flow/hold_swap.tcl``): for each failing path, nearest the endpoint first, a cell takes the next slower threshold flavour (SLVT to LVT, LVT to RVT), which keeps its footprint and wires, and the swap is undone if it brings the worst setup slack below zero (or below its value before the swap, where that was negative already) or gains no hold. A swap that costs setup but leaves the worst setup slack at or above zero stays. Cells are slowed one at a time along each failing path, so a path can take several swaps. The stage writes ``5_swap.odb``. A miss that no swap can take (the cells on its path are RVT already) gets hold buffers from the resizer in a last stage (``flow/hold_fix.tcl``), which routes only the nets whose pins changed and writes ``5_hold.odb``; with no miss left it passes its input on.
 
-The trim and the clock fix each decide once on the routed tree, so a raise that loads an upper net can leave other leaves late. The last stage before the final one (``flow/clock_swap.tcl``) measures the flip-flop arrivals at SS without derates and gives the clock buffers above every flip-flop more than 14 ps behind the mean (its leaf buffer and two levels up) the SLVT flavour, which keeps footprints and wires, and writes ``5_clock_swap.odb``. The clock fix and the clock swap move arrivals after the last repair. The setup-swap stage (``flow/setup_swap.tcl``) mends the setup misses that they leave without routing. Along each failing path at SS a logic cell takes the next faster flavour (RVT to LVT, LVT to SLVT), the slowest stage first, and the swap is undone if it gains no setup on its path or brings the worst hold slack below zero (or below its value before the swap, where that was negative already). Flip-flops, clock gates and SRAMs keep their flavour. The stage writes ``5_setup_swap.odb`` for the final stage. In run ``rev3`` it sped up one buffer of the held write-back select, from -15.6 to +7.8 ps.
+The trim and the clock fix each decide once on the routed tree, so a raise that loads an upper net can leave other leaves late. The last stage before the final one (``flow/clock_swap.tcl``) measures the flip-flop arrivals at SS without derates and gives the clock buffers above every flip-flop more than 14 ps behind the mean (its leaf buffer and two levels up) the SLVT flavour, which keeps footprints and wires. A raise of the clock fix can also overshoot (in run ``rev3`` a split leaf of three fill-bank copies ended 26 ps ahead of the mean, for 41.8 ps of skew), so the stage then gives the leaf buffer of every flip-flop more than 20 ps ahead of the mean the RVT flavour. It writes ``5_clock_swap.odb``. The clock fix and the clock swap move arrivals after the last repair. The setup-swap stage (``flow/setup_swap.tcl``) mends the setup misses that they leave without routing. Along each failing path at SS a logic cell takes the next faster flavour (RVT to LVT, LVT to SLVT), the slowest stage first, and the swap is undone if it gains no setup on its path or brings the worst hold slack below zero (or below its value before the swap, where that was negative already). Flip-flops, clock gates and SRAMs keep their flavour. The stage writes ``5_setup_swap.odb`` for the final stage. In run ``rev3`` it sped up one buffer of the held write-back select, from -15.6 to +7.8 ps.
 
 Fill and stream-out
 -------------------
@@ -303,7 +303,7 @@ Each stage writes its database into ``build/jewelry_cfm/``. A stage runs again w
      - ``5_hold.odb``: hold buffers for the misses that no swap takes, their nets routed again
    * - (with ``make finish``)
      - ``flow/clock_swap.tcl``
-     - ``5_clock_swap.odb``: the clock buffers above late flip-flops in SLVT, no routing
+     - ``5_clock_swap.odb``: the clock buffers above late flip-flops in SLVT and the leaf buffers of early ones in RVT, no routing
    * - (with ``make finish``)
      - ``flow/setup_swap.tcl``
      - ``5_setup_swap.odb``: the last setup misses mended by a faster flavour of a cell on the path, no routing
