@@ -125,7 +125,12 @@ foreach item [concat $gate_raises $leaf_raises] {
 }
 
 # A slow leaf net is split in two along its longer side, as in the clock tree
-# stage: a copy of its buffer, on the same parent net, takes the far half.
+# stage: a copy of its buffer, on the same parent net, takes the far half, and
+# the buffer moves to the centre of the half that it keeps. In run rev3 a
+# leaf buffer of lag slot 3 stood 45 um left of and 40 um above its five
+# flip-flops; the
+# split took two of them and left three on the distant buffer, at 76 ps of
+# clock-pin slew at TT against the sign-off limit of 60 ps.
 set split_count 0
 foreach net [dict keys $slow_nets] {
   set driver [$net getFirstOutput]
@@ -168,6 +173,15 @@ foreach net [dict keys $slow_nets] {
   }
   $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
   $copy setPlacementStatus PLACED
+  set near [expr {$far eq $low ? $high : $low}]
+  set x 0
+  set y 0
+  foreach sink $near {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  $buffer setLocation [expr {$x / [llength $near]}] [expr {$y / [llength $near]}]
+  $buffer setPlacementStatus PLACED
   incr split_count
   puts "clock fix: [$net getName] split, [llength $far] of [llength $sinks] pins to [$copy getName]"
 }
