@@ -3,7 +3,7 @@ Jewelry-CFM integration notes
 
 Jewelry-CFM is delivered as one hard macro for each beamformer cluster. Its two wide streams meet the beamformer and the Doppler estimator on the north edge, and the clock, reset and scan pins enter on the south edge. Both neighbors abut the macro, so the streams run pin to pin without repeaters outside it.
 
-Release 2.0 is one database, signed off at two speed grades: 1.125 GHz (888 ps) and 1.0625 GHz (941 ps). It keeps the outline, pins, pin order, SRAMs and power grid of releases 1.0 and 1.1, and it is built afresh from the revision 2 RTL, so its clock tree, cells and wires are its own. Figures below that name release 1.0 (run ``full7``) or release 1.1 (run ``bypass4``) describe those databases; the README gives the 2.0 figures and the run that made them. The hand-off views hold the functional constraints of each grade (``jewelry_cfm_func.sdc`` at 888 ps, ``jewelry_cfm_func_941.sdc`` at 941 ps); the Liberty views are written at 888 ps.
+Release 2.1 is one database, signed off at two speed grades: 1.125 GHz (888 ps) and 1.0625 GHz (941 ps). It keeps the outline, pins, pin order, SRAMs and power grid of the earlier releases and is built afresh from its own RTL, so its clock tree, cells and wires are its own. Every figure below is of the release 2.1 database (run ``rev3``) unless it names an earlier release. The hand-off views hold the functional constraints of each grade (``jewelry_cfm_func.sdc`` at 888 ps, ``jewelry_cfm_func_941.sdc`` at 941 ps); the Liberty views are written at 888 ps.
 
 Outline and pins
 ----------------
@@ -62,7 +62,7 @@ Every input is driven by a cell no stronger than ``BUFx4_ASAP7_75t_L``, and ever
 Clock insertion delay
 ---------------------
 
-The chip's clock tree must balance the macro's ``clk`` pin against its own registers with the following insertion delays, from ``clk`` to the clock pins inside the macro. They are measured on the routed tree with extracted parasitics, without derates, by the project's clock check on run ``full7``.
+The chip's clock tree must balance the macro's ``clk`` pin against its own registers with the following insertion delays, from ``clk`` to the clock pins inside the macro. They are measured on the routed tree with extracted parasitics, without derates, by the project's clock check on run ``rev3``.
 
 .. list-table::
    :header-rows: 1
@@ -70,33 +70,33 @@ The chip's clock tree must balance the macro's ``clk`` pin against its own regis
    * - Sinks
      - SS (0.63 V, 100 C)
      - FF (0.77 V, 0 C)
-   * - 6,492 flip-flops, minimum to maximum
-     - 245.9 to 283.6 ps
-     - 148.1 to 184.3 ps
+   * - 6,810 flip-flops, minimum to maximum
+     - 243.2 to 277.5 ps
+     - 148.3 to 187.8 ps
    * - flip-flops, mean
-     - 260.7 ps
-     - 162.5 ps
+     - 262.0 ps
+     - 163.5 ps
    * - port registers, mean (the reference of the port budgets)
-     - 251.2 ps
-     - 157.2 ps
+     - 252.6 ps
+     - 158.3 ps
    * - ``u_compound_bank0`` SRAM clock pin
-     - 274.6 ps
-     - 170.2 ps
+     - 265.2 ps
+     - 163.7 ps
    * - ``u_compound_bank1`` SRAM clock pin
-     - 270.7 ps
-     - 167.5 ps
+     - 252.2 ps
+     - 157.7 ps
    * - ``u_lag_bank0_pixel0`` SRAM clock pin
-     - 269.0 ps
-     - 165.5 ps
+     - 265.9 ps
+     - 162.3 ps
    * - ``u_lag_bank0_pixel1`` SRAM clock pin
-     - 253.1 ps
-     - 159.4 ps
+     - 265.2 ps
+     - 169.2 ps
    * - ``u_lag_bank1_pixel0`` SRAM clock pin
-     - 267.9 ps
-     - 164.0 ps
+     - 266.5 ps
+     - 163.7 ps
    * - ``u_lag_bank1_pixel1`` SRAM clock pin
-     - 260.3 ps
-     - 163.3 ps
+     - 267.4 ps
+     - 171.3 ps
 
 The port-register mean comes from the sign-off timing of the same run. The Liberty views carry this latency inside their arcs, so a chip timed with them needs no separate latency for the macro.
 
@@ -131,32 +131,38 @@ The chip grid meets the macro's supply straps from above. The M9 straps are the 
 
 The specification gives 2.5 mW for each 256x64 SRAM and 4 mW for each 256x128 SRAM at full rate at 1.0625 GHz, 21.0 mW for the two compound banks and four lag banks together. At 1.125 GHz the same figures scaled with the clock are 2.65 mW and 4.24 mW, 22.3 mW together, as the locked limits of that grade state. These are the figures to use for the macro's SRAMs in chip-level power and IR analysis, at the grade that the chip runs.
 
-The block's power figure is 33.2 mW on the workload at TT (sign-off run ``record11`` on the release 1.0 layout, with the locked SRAM figures of release 1.1). The sign-off power analysis takes each SRAM's power from its Liberty view (internal power of the clock pin and leakage, 3.0 mW for every macro) and adds the per-instance figure of the locked limits to it: 1.0 mW for each 256x128 SRAM, which brings it to the specification's 4 mW, and nothing for each 256x64 SRAM. The analysis accepts only additions above zero, so each 256x64 SRAM stays at its Liberty view's 3.0 mW, 0.5 mW above the specification's 2.5 mW. The six SRAMs therefore count 22.0 mW against the specification's 21.0 mW, and the block's figure and its IR drop are conservative by that 1.0 mW. Release 1.0 was signed off (run ``full7``) with the specification's figures added on top of the Liberty power, which counted the SRAMs twice (50.2 mW).
+The block's power on the workload at TT is 36.2 mW at 1.125 GHz and 34.0 mW at 1.0625 GHz (sign-off runs of run ``rev3`` in the two configurations, estimates). The sign-off power analysis takes each SRAM's power from its Liberty view (internal power of the clock pin and leakage, 3.0 mW for every macro at 1.0625 GHz and 3.18 mW at 1.125 GHz) and adds the per-instance figure of the locked limits of the grade to it: at 1.0625 GHz 1.0 mW for each 256x128 SRAM, which brings it to the specification's 4 mW, and at 1.125 GHz 1.1 mW, which brings it to 4.28 mW against the 4.24 mW above. It adds nothing to a 256x64 SRAM, since the analysis accepts only additions above zero, so each stays at its Liberty view's figure, 0.5 mW above the specification's 2.5 mW at 1.0625 GHz and 0.53 mW above 2.65 mW at 1.125 GHz. The six SRAMs therefore count 22.0 mW against 21.0 mW at 1.0625 GHz and 23.5 mW against 22.3 mW at 1.125 GHz, and the block's figures and its IR drop are conservative by that difference. Releases before 1.1 counted the SRAMs twice (50.2 mW in run ``full7``).
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power at TT on the workload (run ``record11``)
+     - 1.125 GHz (888 ps)
+     - 1.0625 GHz (941 ps)
    * - clock network
-     - 2.75 mW
+     - 3.33 mW
+     - 3.14 mW
    * - flip-flops
-     - 2.91 mW
+     - 3.33 mW
+     - 3.14 mW
    * - combinational logic
-     - 5.50 mW
-   * - six SRAMs (Liberty views, 256x128 raised to the specification's 4 mW)
-     - 22.04 mW
-   * - total as signed off
-     - 33.21 mW
+     - 6.04 mW
+     - 5.71 mW
+   * - six SRAMs (Liberty views, 256x128 raised by the locked addition)
+     - 23.48 mW
+     - 22.05 mW
+   * - total as signed off, at TT on the workload
+     - 36.17 mW
+     - 34.03 mW
 
-The static IR drop of the block is 0.88% of the supply on ``VDD`` (6.13 mV, at the SRAM clock buffer near (21.7, 44.0) um) and 0.82% on ``VSS`` (5.71 mV), fed at the macro's M9 pins as ideal sources (run ``record11``). It is taken at the 33.2 mW above, so it is conservative by the SRAMs' extra 1.0 mW. The block takes at most 30% of the specification's 3% per rail, and leaves at least 2.12% (14.9 mV at 0.7 V) on ``VDD`` and 2.18% on ``VSS`` for the chip grid down to the macro's M9 pins.
+The static IR drop of the block, fed at the macro's M9 pins as ideal sources, is 0.91% of the supply on ``VDD`` (6.40 mV, at ``sram_clock_buffer_0`` near (21.7, 44.0) um) and 0.80% on ``VSS`` (5.63 mV) at 1.125 GHz, and 0.86% on ``VDD`` (6.04 mV) and 0.76% on ``VSS`` (5.32 mV) at 1.0625 GHz (run ``rev3``, estimates, at the power above). Of the specification's 3% per rail the block takes at most 0.91%, and leaves the chip grid down to the macro's M9 pins at most 2.09% (14.6 mV at 0.7 V) on ``VDD`` and 2.20% on ``VSS`` at 1.125 GHz, and 2.14% and 2.24% at 1.0625 GHz.
 
 View check
 ----------
 
 ``make check-views`` reads the views back after ``make views``, and ``make signoff`` runs it after the sign-off command. It holds the LEF to the frozen die, to the pin-order file (edge, order and M5 for every signal pin) and to M9 for the supply pins, and requires that the obstructions on M1 to M7 cover the bounding box of the block's wires and vias on each layer. It requires one cell with every port of the netlist and ``clk`` as its clock in each Liberty view, the netlist of the views to equal the one that sign-off read, a ``D_NET`` in the SPEF for every net with two or more connections, and the SPEF to equal, below its header, the parasitics that sign-off read at SS and at FF. The 22 nets with one connection (10 unused inputs, 4 clock nets and 8 SRAM output bits without a load) have none.
 
-It then times the Liberty cell alone in OpenSTA with the functional constraints, one corner a session, and compares the worst setup and hold slack of each port group with flat timing of the routed netlist and the sign-off SPEF at the same corner. The Liberty slacks are moved by the mean clock arrival at the block's registers, which the port budgets count from. Both sides are taken without derates, and a difference of up to 20 ps passes. On run ``full7`` the views agree with flat timing within 12.3 ps:
+It then times the Liberty cell alone in OpenSTA with the functional constraints, one corner a session, and compares the worst setup and hold slack of each port group with flat timing of the routed netlist and the sign-off SPEF at the same corner. The Liberty slacks are moved by the mean clock arrival at the block's registers, which the port budgets count from. Both sides are taken without derates, and a difference of up to 20 ps passes. On the release 2.1 database (run ``rev3``) the views agree with flat timing within 14.0 ps:
 
 .. list-table::
    :header-rows: 1
@@ -167,44 +173,44 @@ It then times the Liberty cell alone in OpenSTA with the functional constraints,
      - FF setup, Liberty / flat (ps)
      - FF hold, Liberty / flat (ps)
    * - ``in_valid``, ``in_data``
-     - 260.6 / 252.2
-     - 85.4 / 75.9
-     - 397.7 / 388.2
-     - 35.2 / 31.7
+     - 120.2 / 110.4
+     - 88.9 / 78.4
+     - 306.4 / 298.2
+     - 39.2 / 37.4
    * - ``out_ready``
-     - 115.6 / 104.2
-     - 119.8 / 107.8
-     - 292.8 / 282.5
-     - 49.5 / 45.6
+     - 99.8 / 87.8
+     - 104.5 / 90.6
+     - 256.0 / 247.8
+     - 43.0 / 40.5
    * - ``rst_n``
-     - 180.9 / 169.5
-     - 129.8 / 118.0
-     - 452.7 / 442.5
-     - 62.3 / 58.6
+     - 151.8 / 142.0
+     - 131.5 / 117.8
+     - 414.3 / 405.9
+     - 66.5 / 64.2
    * - ``scan_en``, ``scan_in``
-     - 502.6 / 491.2
-     - 41.8 / 31.7
-     - 573.1 / 563.2
-     - 31.0 / 27.1
+     - 382.5 / 372.0
+     - 78.9 / 68.4
+     - 519.5 / 510.9
+     - 40.0 / 38.3
    * - ``in_ready``
-     - 333.0 / 336.0
-     - 193.9 / 184.0
-     - 422.1 / 429.4
-     - 102.1 / 94.8
+     - 293.0 / 297.4
+     - 181.6 / 177.8
+     - 373.9 / 379.8
+     - 95.9 / 88.8
    * - ``out_valid``, ``out_data``
-     - 289.0 / 294.5
-     - 91.3 / 79.0
-     - 395.7 / 403.2
-     - 43.5 / 36.3
+     - 217.2 / 224.2
+     - 111.4 / 100.9
+     - 327.8 / 333.9
+     - 53.1 / 44.5
    * - input to output (``rst_n`` to ``in_ready`` and ``out_valid``)
-     - 60.3 / 55.8
-     - 259.4 / 248.9
-     - 190.9 / 188.6
-     - 133.8 / 128.3
+     - 42.9 / 39.1
+     - 229.8 / 221.9
+     - 146.4 / 144.6
+     - 124.2 / 119.6
 
-The differences have three causes. Flat timing counts each budget from the reference register's late arrival for setup and its early arrival for hold, up to 10 ps from the mean that the views use. The timing model keeps only the late clock-to-output delay and uses it for hold too, so output hold reads 7 to 12 ps better than flat. The ports have ideal slews in the views, since they were written without driving cells, which leaves 3 to 5 ps. ``scan_out`` is untimed in the functional mode.
+The differences have three causes. Flat timing counts each budget from the reference register's late arrival for setup and its early arrival for hold, up to 11 ps from the mean that the views use. The timing model keeps only the late clock-to-output delay and uses it for hold too, so output hold reads 4 to 10 ps better than flat. The ports have ideal slews in the views, since they were written without driving cells, which leaves 3 to 5 ps. ``scan_out`` is untimed in the functional mode.
 
-The views leave the derates out of their input check arcs. With the 5% derates of sign-off applied on both sides, input slacks from the views are 20 to 49 ps better than flat sign-off, and the input hold of ``scan_in[6]`` reads 39.5 ps from the SS view against the 3.0 ps of sign-off. A chip that is timed with the views must therefore keep at least 50 ps of hold margin at the macro's inputs, or be timed flat with the routed netlist and SPEF. Output setup from the views is 15 to 17 ps worse than flat with derates, which is safe.
+The views leave the derates out of their input check arcs. With the 5% derates of sign-off applied on both sides, input slacks from the views are 19 to 59 ps better than flat sign-off (hold 19 to 43 ps). A chip that is timed with the views must therefore keep at least 60 ps of setup and hold margin at the macro's inputs, or be timed flat with the routed netlist and SPEF. Output setup from the views is 14 to 19 ps worse than flat with derates, which is safe.
 
 The check has known limits. The obstruction test compares bounding boxes per layer, so obstructions with gaps would fail it falsely. Only the functional mode is compared, since no scan-shift Liberty view is written. ``make fault-views`` plants four faults: a LEF in which two pins trade places; a fast-corner Liberty view written in one session with the slow and the fast corner loaded, which takes the slow corner's delays (the views of this block are written one corner a session); a netlist in which one buffer has another drive strength, as if the views had been copied before a resize; and a SPEF in which the capacitances of one net are doubled, as if it came from another extraction. On the release 1.0 views and on those of the ECO the mixed view reads output hold 125 to 180 ps better than flat timing at FF, and the check fails on each of the four (run ``clean2``). A pin moved to M4 was shown to fail once by hand. A SPEF fault is found only by the comparison with sign-off's parasitics, so the check holds the views to the extraction that sign-off read and does not judge that extraction itself. The flat session reads the kit's sequential Liberty as the flow does, while sign-off reads copies with the clock gates' conditions removed. The two agree to 0.1 ps on the worst output setup and hold paths, but they could differ on a path through a clock gate.
 

@@ -169,11 +169,11 @@ Rounds are needed because the repair works on estimates for the nets that it tou
 Clock fix
 ~~~~~~~~~
 
-The trim of the first round keeps a gated branch's root buffer when taking it out would hang more than four loads on the clock gate, because the gate's ICGx1 then drives them too slowly (in run ``rev2`` lane 1's result branch went 200 ps late that way and broke hold). Such a branch can stay late as a whole, and a leaf net of copies that sit near their own loads can have slow far pins. A clock-fix stage after the rounds (``flow/clock_fix.tcl``) measures the arrivals and clock-pin slews at SS on the extracted wires, without derates, as the clock check takes them. Every decision is taken on the tree as routed, before any change. A gated branch more than 20 ps behind the mean takes its gate's clock from the input of the buffer that drives the gate, one level higher up, unless that buffer's delay is more than twice the lateness. A leaf more than 20 ps behind the mean, outside such a branch, is driven from its parent buffer's input under the same rule. A leaf net with a clock pin slower than 55 ps is split in two along its longer side, as in the clock-tree stage. The global router's incremental mode is opened before the first change, so that the new nets are routed. The stage then repairs setup and hold as a round does, routes the touched nets again and writes ``5_clock.odb``, which the hold-swap stage reads.
+The trim of the first round keeps a gated branch's root buffer when taking it out would hang more than four loads on the clock gate, because the gate's ICGx1 then drives them too slowly (in run ``rev2`` lane 1's result branch went 200 ps late that way and broke hold). Such a branch can stay late as a whole, and a leaf net of copies that sit near their own loads can have slow far pins. A clock-fix stage after the rounds (``flow/clock_fix.tcl``) measures the arrivals and clock-pin slews at SS on the extracted wires, without derates, as the clock check takes them. Every decision is taken on the tree as routed, before any change. A gated branch more than 20 ps behind the mean takes its gate's clock from the input of the buffer that drives the gate, one level higher up, unless that buffer's delay is more than twice the lateness. A leaf more than 20 ps behind the mean, outside such a branch, is driven from its parent buffer's input under the same rule. A leaf net with a clock pin slower than 55 ps is split in two along its longer side, as in the clock-tree stage, and its buffer moves to the centre of the half that it keeps, since it can stand far from both halves (in run ``rev3`` a leaf buffer of lag slot 3 kept three flip-flops 45 um to its right and 40 um below it, which read 76 ps of clock-pin slew at TT in sign-off against the limit of 60 ps). The global router's incremental mode is opened before the first change, so that the new nets are routed. The stage then repairs setup and hold as a round does, routes the touched nets again and writes ``5_clock.odb``, which the hold-swap stage reads.
 
 A hold miss that is left after the clock fix is mended without routing (``flow/hold_swap.tcl``): for each failing path, nearest the endpoint first, a cell takes the next slower threshold flavour (SLVT to LVT, LVT to RVT), which keeps its footprint and wires, and the swap is undone if it brings the worst setup slack below zero (or below its value before the swap, where that was negative already) or gains no hold. A swap that costs setup but leaves the worst setup slack at or above zero stays. Cells are slowed one at a time along each failing path, so a path can take several swaps. The stage writes ``5_swap.odb``. A miss that no swap can take (the cells on its path are RVT already) gets hold buffers from the resizer in a last stage (``flow/hold_fix.tcl``), which routes only the nets whose pins changed and writes ``5_hold.odb``; with no miss left it passes its input on.
 
-The trim and the clock fix each decide once on the routed tree, so a raise that loads an upper net can leave other leaves late. The last stage before the final one (``flow/clock_swap.tcl``) measures the flip-flop arrivals at SS without derates and gives the clock buffers above every flip-flop more than 14 ps behind the mean (its leaf buffer and two levels up) the SLVT flavour, which keeps footprints and wires. A raise of the clock fix can also overshoot (in run ``rev3`` a split leaf of three fill-bank copies ended 26 ps ahead of the mean, for 41.8 ps of skew), so the stage then gives the leaf buffer of every flip-flop more than 20 ps ahead of the mean the RVT flavour. It writes ``5_clock_swap.odb``. The clock fix and the clock swap move arrivals after the last repair. The setup-swap stage (``flow/setup_swap.tcl``) mends the setup misses that they leave without routing. Along each failing path at SS a logic cell takes the next faster flavour (RVT to LVT, LVT to SLVT), the slowest stage first, and the swap is undone if it gains no setup on its path or brings the worst hold slack below zero (or below its value before the swap, where that was negative already). Flip-flops, clock gates and SRAMs keep their flavour. The stage writes ``5_setup_swap.odb`` for the final stage. In run ``rev3`` it sped up one buffer of the held write-back select, from -15.6 to +7.8 ps.
+The trim and the clock fix each decide once on the routed tree, so a raise that loads an upper net can leave other leaves late. The last stage before the final one (``flow/clock_swap.tcl``) measures the flip-flop arrivals at SS without derates and gives the clock buffers above every flip-flop more than 14 ps behind the mean (its leaf buffer and two levels up) the SLVT flavour, which keeps footprints and wires. A raise of the clock fix can also overshoot (in run ``rev3`` a split leaf of three fill-bank copies ended 26 ps ahead of the mean, for 41.8 ps of skew), so the stage then gives the leaf buffer of every flip-flop more than 20 ps ahead of the mean the RVT flavour. It writes ``5_clock_swap.odb``. The clock fix and the clock swap move arrivals after the last repair. The setup-swap stage (``flow/setup_swap.tcl``) mends the setup misses that they leave without routing. Along each failing path at SS a logic cell takes the next faster flavour (RVT to LVT, LVT to SLVT), the slowest stage first, and the swap is undone if it gains no setup on its path or brings the worst hold slack below zero (or below its value before the swap, where that was negative already). Flip-flops, clock gates and SRAMs keep their flavour. The stage writes ``5_setup_swap.odb`` for the final stage. In run ``rev3`` it sped up one buffer of the held write-back select, from -15.7 to +7.7 ps.
 
 Fill and stream-out
 -------------------

@@ -295,5 +295,15 @@ Each row is one run of the flow. Slack figures are at the slow corner (SS, 0.63 
      - 0 router markers, 0 DRC outside stock rules
      - 56,342
      - 7,517, 58.1% utilization
+   * - ``rev3``
+     - ``c4b7e06``, clean clone; from the clock fix on ``38e69db`` (release 2.1)
+     - every stage to GDS and views, ``signoff run --release``: ``SIGNOFF PASS`` in both configurations (30 passed each); own checks, monitor and view check pass; the first sign-off failed on clock-pin slew, mended in the clock fix
+     - +7.7 at 888 ps, +60.7 at 941 ps (SS, extracted)
+     - 0
+     - +9.4 (SS), +2.3 (FF)
+     - 0
+     - 0 router markers, 0 DRC outside stock rules
+     - 56,829
+     - 7,556, 57.8% utilization
 
-The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) ``full2.rst`` (the second whole sign-off, the first from a clean clone), ``full3.rst`` (the balanced clock tree and the post-route stage) ``full5.rst`` (post-route rounds with electrical repair and clock trim, the first ``SIGNOFF PASS``, and its clean rebuild ``full6``) ``full7.rst`` (the release run of 1.0, with the frozen outline and the shared clock-edit code) ``record11.rst`` (the SRAM power counted once) ``bypass.rst`` (the filter bypass ECO of release 1.1, runs ``bypass1`` to ``bypass4``) ``clean1.rst`` (1.0 and the ECO built and signed off in one run from a clean checkout) ``clean2.rst`` (the same on a newly laid machine, with the view check's netlist and SPEF faults), ``grade888.rst`` (release 1.1 timed at 888 ps) ``rev2.rst`` (revision 2: ``base888``, ``r2a``, ``att2`` and the build and sign-off of ``rev2``) and ``clean3.rst`` (release 2.0 built and signed off from a clean checkout). ``full4`` ran the post-route rounds without the clock trim and was stopped in its first detailed routing, once the trim was ready, so that one run would carry both. ``place2`` only gated the scan outputs, and ``full1`` was built on it.
+The records of the runs that decided something are ``trial.rst`` (register-file depth and the two misses of the trial runs), ``place1.rst`` (the placed design, worst path of each unit) ``full1.rst`` (clock tree, routing, GDS and the first whole sign-off) ``fix2.rst`` (the fix runs ``fix2`` and ``fix3``, both stopped before detailed routing), ``clock.rst`` (clock-tree runs on the placement of ``full2``, clock stage only) ``full2.rst`` (the second whole sign-off, the first from a clean clone), ``full3.rst`` (the balanced clock tree and the post-route stage) ``full5.rst`` (post-route rounds with electrical repair and clock trim, the first ``SIGNOFF PASS``, and its clean rebuild ``full6``) ``full7.rst`` (the release run of 1.0, with the frozen outline and the shared clock-edit code) ``record11.rst`` (the SRAM power counted once) ``bypass.rst`` (the filter bypass ECO of release 1.1, runs ``bypass1`` to ``bypass4``) ``clean1.rst`` (1.0 and the ECO built and signed off in one run from a clean checkout) ``clean2.rst`` (the same on a newly laid machine, with the view check's netlist and SPEF faults), ``grade888.rst`` (release 1.1 timed at 888 ps) ``rev2.rst`` (revision 2: ``base888``, ``r2a``, ``att2`` and the build and sign-off of ``rev2``) ``clean3.rst`` (release 2.0 built and signed off from a clean checkout) and ``rev3.rst`` (release 2.1: the register file's release change laid out, the flow changes it needed and its sign-off). ``full4`` ran the post-route rounds without the clock trim and was stopped in its first detailed routing, once the trim was ready, so that one run would carry both. ``place2`` only gated the scan outputs, and ``full1`` was built on it.

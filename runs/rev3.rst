@@ -93,4 +93,74 @@ Every other check passed. The own checks, the bench monitor and the view check p
 
 The clock fix now moves the leaf buffer of a split net to the centre of the pins that it keeps (commit ``38e69db``), and the build ran again from the clock fix on, with every earlier stage's database unchanged.
 
-The database after the clock fix is not yet signed off.
+Build from the clock fix on
+---------------------------
+
+``make finish views picture`` in the same clone, at ``38e69db``, ran the clock fix and every later stage again (the earlier stages' inputs were unchanged)::
+
+    clock fix    2 raises and 1 split (the same), 207 nets routed again, setup -9.7, hold -14.9 at FF, 45 min
+    hold swap    12 scan flip-flops to RVT, hold -5.2 at FF: two scan hops into the moved leaf's flip-flops had no cell left to slow
+    hold fix     hold buffers, 56 nets routed again, hold +4.5 at FF, 41 min
+    clock swap   82 buffers to SLVT and 1 leaf buffer to RVT, flip-flops 243.2 to 277.5 ps, setup -15.7, hold +2.3 at FF
+    setup swap   place3643 BUFx5 LVT to SLVT, setup +7.75 ps
+    final        setup +7.7 ps and hold +9.4 ps at SS, hold +2.3 ps at FF
+
+The leaf buffer of lag slot 3 now stands among its three flip-flops, and their clock pins read 15.5 ps of slew at TT on the final database (an OpenSTA session on ``6_final.odb`` and its SPEF, not a project check). Moving it made their clocks later, so scan hops into them lost hold, which the hold swap and the hold fix took up. The final ``6_final.odb`` has SHA-256 ``fc546c84649605cb`` (first 16 digits).
+
+Sign-off of the final database
+------------------------------
+
+``signoff run --release`` ran in both configurations on the final database, side by side in the build's clone at ``38e69db``, and the own checks, the bench monitor and ``make check-views`` (against the 888 ps release run) ran beside and after them::
+
+    SIGNOFF PASS jewelry_cfm_1125: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS jewelry_cfm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  clocks       10 of 10 items passed
+            slew/func/TT 49.99 ps (at most 60), u_lag_file.held_data1_q[126]$_DFF_P_/CLK; 0 of 6810 pins over
+    PASS  record       15 of 15 items passed
+    xprop, scan, vt, clock/ss, clock/ff, outline, monitor, views passed
+
+The ``record`` item compared the figures with the release 2.0 rows of ``runs/signoff.csv`` (a slack within 2% of the period, every other figure within 2%). No ``--record`` run was made on the final database, so the file still holds the 2.0 figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clean3`` (release 2.0)
+     - ``rev3`` (release 2.1)
+   * - setup at SS, 888 ps and 941 ps
+     - +14.1 ps, +67.1 ps
+     - +7.7 ps, +60.7 ps
+   * - hold at SS, TT and FF
+     - +12.7 ps, +7.8 ps, +3.3 ps
+     - +9.4 ps, +4.6 ps, +2.3 ps
+   * - cells after synthesis, cell area, utilization
+     - 46,685, 7,516.9 um2, 58.1%
+     - 46,775, 7,555.7 um2, 57.8%
+   * - power on the workload, 1.125 GHz and 1.0625 GHz (estimate)
+     - 36.3 mW, 34.1 mW
+     - 36.2 mW, 34.0 mW
+   * - static IR drop on VDD, 888 ps and 941 ps (estimate)
+     - 1.20%, 1.14%
+     - 0.91%, 0.86%
+   * - own clock check at SS: insertion, skew
+     - 258.1 to 295.2 ps, 37.1 ps
+     - 243.2 to 277.5 ps, 34.2 ps
+   * - clock-pin slew at TT
+     - 50.6 ps
+     - 50.0 ps
+   * - SLVT share
+     - 13.2%
+     - 11.6%
+   * - scan chains
+     - 8 chains, 6,814 flip-flops
+     - 8 chains, 6,810 flip-flops (851 to 852 a chain)
+
+Worst paths at 888 ps, as sign-off reported them: setup ``u_lag_file.held_bank_q`` to ``u_lag_bank1_pixel1`` ``wd_in[4]`` (+7.7 ps at SS), hold ``u_lag_file.entry0[807]`` to ``u_lag_file.entry0[551]`` ``SI`` (+2.3 ps at FF). The view check found the views within 14.0 ps of flat timing (the table is in the integration notes).
+
+What this run did not do
+------------------------
+
+* No ``--record`` run on the final database: ``runs/signoff.csv`` keeps the 2.0 figures.
+* The build was not one ``make signoff`` command: the stages, the sign-off runs and the checks ran as separate commands, and the stages from the clock fix on ran at a later commit than the earlier stages, whose inputs that commit leaves unchanged. A build of the release commit from an empty folder was not run.
+* Sign-off's own notes stand as in ``clean3``: the DRC deck ran on 58 of the die's 286 windows, the kit has no LVS deck, five of 21,315 equivalence points rest on 20,000 random cycles, and SRAM paths, power and IR drop rest on typical-only SRAM views.
+
